@@ -26,21 +26,26 @@ seal = pya.Region(top.begin_shapes_rec(edge_seal))
 seal.merge()
 inside = seal.holes()
 
-# cell outlines, grown by AFil.i (1.5 um from PWell:block) and a margin
+# cell outlines, grown by AFil.i (1.5 um from PWell:block) and a margin;
+# vias and the metal fill are instances too, but hold no device layer
 keepout = pya.Region()
 for instance in top.each_inst():
-    if instance.cell.name.startswith("sealring"):
+    name = instance.cell.name
+    if name.startswith("sealring") or name.lower().startswith("via") or name.endswith("_FILL_CELL"):
         continue
     keepout.insert(instance.bbox())
 keepout.merge()
 keepout.size(um(1.6))
 free = inside - keepout
 
-# one tile: an Activ square, and a GatPoly bar 1.1 um from it (GFil.d)
+# one tile: the kit's Activ square, and a GatPoly square over it
+# The fill layers are held apart only from drawn shapes, so the two may
+# overlap, as in the kit's own pattern. The GatPoly square is large because
+# the cells alone give 11% of the die against a least global density of 15%.
 tile = layout.create_cell("activ_poly_fill")
 tile.shapes(activ_fill).insert(pya.Box(um(0.8), um(0.8), um(4.2), um(4.2)))
-tile.shapes(poly_fill).insert(pya.Box(um(0.8), um(5.3), um(4.2), um(6.5)))
-tile_box = pya.Box(0, 0, um(5.0), um(7.0))
+tile.shapes(poly_fill).insert(pya.Box(um(0.5), um(0.5), um(4.5), um(4.5)))
+tile_box = pya.Box(0, 0, um(5.0), um(5.0))
 top.fill_region(free, tile.cell_index(), tile_box, pya.Point(0, 0))
 
 options = pya.SaveLayoutOptions()
