@@ -365,6 +365,7 @@ module cmd
       det_blocks <= 4'd8;
       irq_mask <= '0;
       irq_status <= '0;
+      irq_level <= 1'b0;
     end else begin
       if (write_strobe && argument == 8'h01) begin
         control <= data[1:0];
@@ -379,6 +380,8 @@ module cmd
       // a new event in the cycle of a clear is kept
       irq_status <= (irq_status & ~(write_strobe && argument == 8'h0C ? data[3:0] : 4'd0))
                   | {event_command_error, event_table_full, event_dropped, event_report};
+      // a flop of its own for the host clock's synchronizer
+      irq_level <= (irq_status & irq_mask) != 4'd0;
     end
   end
 
@@ -438,7 +441,6 @@ module cmd
   assign cfg_tx_enable = control[1];
   assign cfg_det_threshold = det_threshold;
   assign cfg_det_blocks = det_blocks == 4'd0 ? 4'd1 : det_blocks;
-  assign irq_level = (irq_status & irq_mask) != 4'd0;
   assign wake = state != IDLE || command_pending || link_pending;
 
 endmodule

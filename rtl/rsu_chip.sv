@@ -72,6 +72,7 @@ module rsu_chip (
   logic frm_done;
   logic dp_busy;
   logic frame_busy;
+  logic frame_busy_registered;
   logic frm_start;
   logic [31:0] frm_time;
   logic [15:0] frm_freq;
@@ -336,7 +337,7 @@ module rsu_chip (
     .clk           (adc_trunk_clk),
     .rst_n         (adc_rst_n),
     .uplink_win    (uplink_win_core),
-    .frame_busy    (frame_busy),
+    .frame_busy    (frame_busy_registered),
     .request_toggle(fe_request_toggle),
     .request_op    (fe_request_op),
     .request_mask  (fe_request_mask),
@@ -484,6 +485,7 @@ module rsu_chip (
     .frm_done          (frm_done),
     .abort_request     (abort_request),
     .frame_busy        (frame_busy),
+    .frame_busy_registered(frame_busy_registered),
     .dp_busy           (dp_busy),
     .frm_replay_cycles (frm_replay_cycles),
     .frm_replay_samples(frm_replay_samples)

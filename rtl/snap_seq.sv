@@ -36,6 +36,7 @@ module snap_seq (
   input  logic        frm_done,
   output logic        abort_request,
   output logic        frame_busy,
+  output logic        frame_busy_registered,
   output logic        dp_busy,
   output logic [15:0] frm_replay_cycles,
   output logic [15:0] frm_replay_samples
@@ -291,26 +292,35 @@ module snap_seq (
   end
 
   // replay figures, from the first combining read until the reads reach the write count
+  // the full flags mark a count at 16'hFFFF, kept in flops so that the enables stay short
   logic replay_active;
+  logic cycles_full;
+  logic samples_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       replay_active <= 1'b0;
       frm_replay_cycles <= '0;
       frm_replay_samples <= '0;
+      cycles_full <= 1'b0;
+      samples_full <= 1'b0;
     end else if (restart || declare) begin
       replay_active <= 1'b0;
     end else begin
-      if (replay_active && frm_replay_cycles != 16'hFFFF) begin
+      if (replay_active && !cycles_full) begin
         frm_replay_cycles <= frm_replay_cycles + 16'd1;
+        cycles_full <= frm_replay_cycles == 16'hFFFE;
       end
       if (start && state == COMBINE && first_pending) begin
         replay_active <= 1'b1;
         frm_replay_cycles <= '0;
         frm_replay_samples <= 16'd1;
+        cycles_full <= 1'b0;
+        samples_full <= 1'b0;
       end else if (replay_active) begin
-        if (start && frm_replay_samples != 16'hFFFF) begin
+        if (start && !samples_full) begin
           frm_replay_samples <= frm_replay_samples + 16'd1;
+          samples_full <= frm_replay_samples == 16'hFFFE;
         end
         if ((slot_free && !available) || frm_start || state != COMBINE) begin
           replay_active <= 1'b0;
@@ -321,6 +331,15 @@ module snap_seq (
 
   // frame busy from the declaration until the report is done
   assign frame_busy = state != SEARCH;
+
+  // a flop of its own for the adc clock's synchronizer
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_busy_registered <= 1'b0;
+    end else begin
+      frame_busy_registered <= frame_busy;
+    end
+  end
 
   // the gate stays on while samples are unread, a frame runs or the pipeline drains
   always_ff @(posedge core_clk or negedge rst_n) begin
