@@ -47,7 +47,7 @@ CI_CHIP_ORFS = taskset -c $(CHIP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HO
 
 ci-early-chip: fe-views-placed
 	$(call stage,rsu_chip_ci,synth,$(CI_CHIP_ORFS) do-yosys-canonicalize do-yosys do-1_synth,\
-	  $(CHIP_RTL) flow/common/synth.tcl flow/rsu_chip/config.mk flow/rsu_chip/flow.sdc build/stamps/rsu_fe-views-placed.sha)
+	  $(CHIP_RTL) flow/common/synth.tcl flow/rsu_chip/config.mk flow/rsu_chip/flow.sdc $(STAMPS)/rsu_fe-views-placed.sha)
 	signoff run signoff/rsu_chip.toml --early $(CI_CHIP_WORK)/results/ihp-sg13g2/rsu_chip/base/1_2_yosys.v \
 	  -D fe_views=build/rsu_fe/views_placed --out build/signoff/rsu_chip.early-ci
 

@@ -53,7 +53,10 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 # The pad row stands 140 um inside the die edge (70 um bond pad, 70 um seal
 # ring) and its cells are 180 um deep. The core keeps 35 um beyond that for
 # the supply ring, and its corners sit on the site and row grid.
-CHIP_DIE ?= 2800
+# The die is the RTL freeze outline: on the routed trial of 2,800 um the
+# cells of all levels and the SRAMs filled 55.91% of the core, so 2,860 um
+# brings the flat figure to 53% (specification, Die and core size).
+CHIP_DIE ?= 2860
 export DIE_AREA = 0 0 $(CHIP_DIE) $(CHIP_DIE)
 export CORE_AREA := $(shell python3 -c "d = $(CHIP_DIE); \
   print(355.2, 355.32, round(355.2 + 0.48 * int((d - 710.4) / 0.48), 2), round(355.32 + 3.78 * int((d - 710.64) / 3.78), 2))")

@@ -97,6 +97,57 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals slow "root cells driving strong buffers"
 
+# fanout and spread of the tree's nets
+# The tree builder left a root buffer with 32 loads on two gated trees, over
+# the Liberty fanout limit of 8, and leaf nets whose few registers lie up to
+# 800 um apart, whose clock slew broke 150 ps at the typical corner. Such a
+# net's loads are halved by position until each group has at most 8 loads
+# within 150 um, and each group gets a strong buffer at its centre.
+proc load_groups {loads} {
+  set xs [lmap load $loads {lindex [iterm_center $load] 0}]
+  set ys [lmap load $loads {lindex [iterm_center $load] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= 8 && $width + $height <= 150.0} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [iterm_center $a] $axis] < [lindex [iterm_center $b] $axis] ? -1 : 1}}} $axis] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
+}
+
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set groups [load_groups $loads]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  incr split_nets
+  foreach group $groups {
+    set xs [lmap load $group {lindex [iterm_center $load] 0}]
+    set ys [lmap load $group {lindex [iterm_center $load] 1}]
+    set point [list [mean $xs] [mean $ys]]
+    build_chain $net $group [list $point] sg13g2_buf_16 clock_split_$split_buffers
+    incr split_buffers
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 957 "$split_nets tree nets split, $split_buffers group buffers."
+
 # functional domain of each register, before the test multiplexers turn
 set ::test_selects [get_pins -of_objects [get_cells -hierarchical *clock_mux*] -filter "name == S"]
 set ::register_domain [dict create]

@@ -16,9 +16,13 @@ source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and
+# by 0.88 at the fast one. The round reads copies scaled the same way.
 proc report_corners {label spef} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set scaled [file rootname $spef]_$corner.spef
+    exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $factor PF/" $spef > $scaled
+    read_spef -corner $corner $scaled
   }
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
@@ -58,8 +62,6 @@ foreach net [$block getNets] {
 }
 
 # loads and hold
-# Sign-off times the slow corner with 12% more wire capacitance than this
-# extraction, and the fast corner with 12% less.
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 remove_fillers
 global_route -start_incremental

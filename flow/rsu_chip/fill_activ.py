@@ -26,12 +26,18 @@ seal = pya.Region(top.begin_shapes_rec(edge_seal))
 seal.merge()
 inside = seal.holes()
 
-# cell outlines, grown by AFil.i (1.5 um from PWell:block) and a margin;
-# vias and the metal fill are instances too, but hold no device layer
+# cell outlines and the seal ring's device shapes, grown by AFil.i (1.5 um
+# from PWell:block), GFil.d (1.1 um) and a margin; vias and the fill are
+# instances too, but hold no device layer
 keepout = pya.Region()
+device_layers = [layout.layer(number, 0) for number in (1, 5, 6, 7, 14)]
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.startswith("sealring") or name.lower().startswith("via") or name.endswith("_FILL_CELL"):
+    if name.startswith("sealring"):
+        for layer in device_layers:
+            keepout += pya.Region(instance.cell.begin_shapes_rec(layer)).transformed(instance.cplx_trans)
+        continue
+    if name.lower().startswith("via") or name.endswith("_FILL_CELL") or "_fill_" in name:
         continue
     keepout.insert(instance.bbox())
 keepout.merge()

@@ -26,11 +26,14 @@ taskset -c "$CHIP_CPUS" klayout -n sg13g2 -zz -r "$kit_scripts/sealring.py" \
   -rd input="$results/6_final.gds" -rd output="$results/6_2_sealed.gds"
 
 # fill
-# The kit's fill takes the metal layers. Its Activ and poly fill does not
-# finish on a die of this size, so those are filled in tiles outside the
-# placed cells by a script of our own.
+# The kit's fill takes the top metals. Its Activ and poly fill does not
+# finish on a die of this size, and its metal fill leaves the front ends'
+# windows under the least coverage, so those are filled in tiles by scripts
+# of our own.
 taskset -c "$CHIP_CPUS" klayout -n sg13g2 -zz -r "$kit_scripts/filler.py" \
-  -rd output_file="$results/6_3_metal_fill.gds" -rd no_activ "$results/6_2_sealed.gds"
+  -rd output_file="$results/6_3_top_fill.gds" -rd no_activ -rd no_metal "$results/6_2_sealed.gds"
+taskset -c "$CHIP_CPUS" klayout -zz -r flow/rsu_chip/fill_metal.py \
+  -rd input="$results/6_3_top_fill.gds" -rd output="$results/6_3_metal_fill.gds"
 taskset -c "$CHIP_CPUS" klayout -zz -r flow/rsu_chip/fill_activ.py \
   -rd input="$results/6_3_metal_fill.gds" -rd output="$results/6_4_filled.gds"
 cp "$results/6_4_filled.gds" "$results/6_final.gds"

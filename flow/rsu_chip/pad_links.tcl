@@ -1,15 +1,20 @@
 # Core supply pads to the ring
 # The ring's own pad stubs miss some supply pads: every north and south pad,
 # and those east and west pads whose pin lies under another net's stub. Each
-# VDD pad left out gets a TopMetal2 bar from its pin to the outer VDD ring,
-# each VSS pad a TopMetal1 bar to the inner VSS ring, with a TopVia2 array
-# where the ring is on the other layer. A bar keeps clear of other nets on
-# its layer.
+# VDD pad left out gets TopMetal2 bars from its pin to the outer VDD ring,
+# each VSS pad TopMetal1 bars to the inner VSS ring, with TopVia2 arrays
+# where the ring is on the other layer. The bars keep clear of other nets on
+# their layer. Each bar is at most 28 um wide, since wider top metal needs
+# slits (Slt.c), and a via array keeps clear of the net's existing TopVia2
+# arrays, whose cuts it would otherwise overlap.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set clearance [expr {round(2.5 * $dbu)}]
 set min_bar [expr {round(20.0 * $dbu)}]
+set max_finger [expr {round(28.0 * $dbu)}]
+set finger_gap [expr {round(3.0 * $dbu)}]
+set via_clearance [expr {round(1.5 * $dbu)}]
 set core [$block getCoreArea]
 
 # Boxes are handled as if the pad were on the north or south side. On the
@@ -185,12 +190,54 @@ foreach inst [$block getInsts] {
     utl::error FLW 971 "No room for the [$net getName] link of [$inst getName]."
   }
 
+  # the net's TopVia2 arrays over the ring, as spans across the bar
+  set taken {}
+  foreach swire_other [$net getSWires] {
+    foreach box [$swire_other getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      lassign [turn [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $across] vx0 vy0 vx1 vy1
+      if {$vy1 > $ry0 && $vy0 < $ry1 && $vx1 > $bar0 - $via_clearance && $vx0 < $bar1 + $via_clearance} {
+        lappend taken [list [expr {$vx0 - $via_clearance}] [expr {$vx1 + $via_clearance}]]
+      }
+    }
+  }
+
   set swire [supply_wire $net]
-  lassign [turn [list $bar0 $low $bar1 $high] $across] bx0 by0 bx1 by1
-  odb::dbSBox_create $swire [$tech findLayer $bar_layer] $bx0 $by0 $bx1 $by1 STRIPE
-  if {$ring_layer ne $bar_layer} {
-    lassign [turn [list $bar0 $ry0 $bar1 $ry1] $across] vx0 vy0 vx1 vy1
-    via_array $swire "pad_link_$links" $vx0 $vy0 $vx1 $vy1
+  set fingers [expr {int(ceil(double($bar1 - $bar0 + $finger_gap) / ($max_finger + $finger_gap)))}]
+  set finger_width [expr {($bar1 - $bar0 - ($fingers - 1) * $finger_gap) / $fingers}]
+  for {set finger 0} {$finger < $fingers} {incr finger} {
+    set f0 [expr {$bar0 + $finger * ($finger_width + $finger_gap)}]
+    set f1 [expr {$f0 + $finger_width}]
+    lassign [turn [list $f0 $low $f1 $high] $across] bx0 by0 bx1 by1
+    odb::dbSBox_create $swire [$tech findLayer $bar_layer] $bx0 $by0 $bx1 $by1 STRIPE
+    if {$ring_layer eq $bar_layer} {
+      continue
+    }
+    # via arrays in the stretches of the finger that no array holds yet
+    set start $f0
+    set spans {}
+    foreach span [lsort -integer -index 0 $taken] {
+      lassign $span t0 t1
+      if {$t0 > $start} {
+        lappend spans [list $start [expr {min($t0, $f1)}]]
+      }
+      set start [expr {max($start, $t1)}]
+    }
+    if {$start < $f1} {
+      lappend spans [list $start $f1]
+    }
+    set part 0
+    foreach span $spans {
+      lassign $span s0 s1
+      if {$s1 - $s0 < round(3.0 * $dbu)} {
+        continue
+      }
+      lassign [turn [list $s0 $ry0 $s1 $ry1] $across] vx0 vy0 vx1 vy1
+      via_array $swire "pad_link_${links}_${finger}_$part" $vx0 $vy0 $vx1 $vy1
+      incr part
+    }
   }
   utl::info FLW 972 "[$inst getName] joined to the [$net getName] ring on $bar_layer."
   incr links
