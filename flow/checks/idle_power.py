@@ -107,7 +107,7 @@ def simulate():
     sources = [f"{memories}/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", f"{memories}/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
                f"{memories}/RM_IHPSG13_2P_512x32_c2_bm_bist.v", f"{memories}/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
                f"{folder}/cells.v", f"{folder}/pads.v",
-               "rtl/rsu_pkg.sv", *arguments.block_netlists, arguments.top_netlist, *bench["files"], f"{folder}/power_window.sv"]
+               "rtl/rsu_pkg.sv", "rtl/fe_coef_pkg.sv", *arguments.block_netlists, arguments.top_netlist, *bench["files"], f"{folder}/power_window.sv"]
     program = f"{folder}/obj/Vpower_window"
     # Yosys names most cells with a leading underscore, which Verilator
     # leaves out of its traces unless told.
