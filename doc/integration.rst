@@ -95,7 +95,7 @@ Flow settings that the design needs
   fixed before the stock macro placer runs. The block is 760 x 730 um.
 - The chip's floorplan places the blocks, the SRAMs and the pads as the specification's placement and
   pad tables give them, and finds every object by query. The die is a parameter of the top's flow
-  configuration (``CHIP_DIE``, 2,800 um on the trial floorplan), and the core box follows from it.
+  configuration (``CHIP_DIE``, 2,860 um at RTL freeze, 2,800 um on the routed trial), and the core box follows from it.
 - The scan chain inputs of the front ends are ANDed with ``test_mode`` at the top. The functional
   constraints set ``test_mode`` to 0, so the host pads reach no scan pin of a front end in ``func``.
 - The eight north ADC nets are routed in the gap between the pad row and the core.

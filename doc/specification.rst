@@ -771,12 +771,9 @@ Die and core size
 ~~~~~~~~~~~~~~~~~
 
 The die is square and is fixed at RTL freeze so that the standard cells of all levels and the seven
-SRAMs fill 53% of the core, counted flat by the project's utilization script. Until then the chip is
-placed on a trial floorplan with a die of 2,800 um. The plan's 2,570 um die (core 1,860 um) was sized
-for 32,000 cells of about 27.9 um^2. At the synthesized size the cells and SRAMs would fill 65% of that
-core, and the 2 x 2 group of front ends, 1,520 um tall, leaves no room for the table pair above it
-(run record rsu_chip placement 1, run C). The figures below come from the run record rsu_chip
-placement 2, whose flat utilization is a hand calculation from the placement logs of both levels.
+SRAMs fill 53% of the core, counted flat by the project's utilization script. RTL freeze is declared
+with the outline below. It is derived from the routed trial on a die of 2,800 um (run record rsu_chip
+route 1), where the script counted every level's cells after clock trees, repair and ECO.
 
 ==========================================  =====================  =================
 item                                        size, um               area, um^2
@@ -784,24 +781,27 @@ item                                        size, um               area, um^2
 2P 512x32 SRAM (snapshots, queue)           685.49 x 219.77        150,650 each
 1P 256x64 SRAM (table)                      784.48 x 118.78        93,181 each
 five 2P and two 1P SRAMs                                           939,612
-standard cells of all levels, placed                               about 1,294,600
-cells and SRAMs                                                    2,234,224
-trial core                                  2,089.44 x 2,086.56    4,359,700
-trial die, core + 2 x (140 + 180 + 35)      2,800 x 2,800          7,840,000
-flat utilization of the trial core                                 51%
-core at 53% (hand estimate)                 about 2,053            about 4,215,500
-die at 53% (hand estimate)                  about 2,764
+standard cells of all levels, routed                               1,498,058
+cells and SRAMs                                                    2,437,670
+trial core                                  2,089.44 x 2,086.56    4,359,742
+flat utilization of the trial core                                 55.91%
+core at 53%                                                        4,599,377
+frozen die, core + 2 x (140 + 180 + 35)     2,860 x 2,860          8,179,600
+frozen core, on the site and row grid       2,149.44 x 2,147.04    4,614,934
+flat utilization of the frozen core                                52.8%
 ==========================================  =====================  =================
 
-On the trial's figures the die for 53% is therefore about 2,764 um. Whether the front-end group, the
-table pair and the datapath fit its core of about 2,053 um is not yet checked, and the cell count at
-RTL freeze sets the final value. The sign-off figure of each level counts its own box and is reported
-beside the flat figure.
+The core's corners sit on the 0.48 um site grid in x and the 3.78 um row grid in y, so a die of
+2,855 um would give 53.04% and 2,860 um is the nearest whole step under 53%. The figure of 52.8%
+holds the trial's cells; the tree and repair of a run on the frozen die change it a little, and that
+run is still to come. The plan's 2,570 um die (core 1,860 um) was sized for 32,000 cells of about
+27.9 um^2 and is left behind with the cell count. The sign-off figure of each level counts its own
+box and is reported beside the flat figure.
 
 Around the core, from the die edge inward, lie the seal ring (70 um), the bond pads (70 um), the I/O
 row (180 um, pad cells 80 um wide) and a 35 um gap that holds the core ring. On the trial die each I/O
 row is 2,160 um long between the 180 um corner cells and holds 20 pads at a pitch of 106 um, so
-560 um of every row is filler. Core coordinates below have their origin at the core's south-west
+560 um of every row is filler. On the frozen die each row is 2,220 um long. Core coordinates below have their origin at the core's south-west
 corner, 355.2 um inside the die corner in x and 355.32 um in y.
 
 rsu_fe

@@ -87,3 +87,13 @@ specification's uncertainty; hold before the clock tree is shown for reference o
      - not run
      - see record
      - ``rsu_chip_place_2.rst``
+   * - chip route 1
+     - rsu_chip
+     - GDS, whole sign-off (fail)
+     - -0.398
+     - -1.84
+     - +0.027 (fast)
+     - 0
+     - 11 rules
+     - 668,330
+     - ``rsu_chip_route_1.rst``

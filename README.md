@@ -8,34 +8,45 @@ reports to a host over a nibble link. It is built in IHP SG13G2 at a 118 MHz cor
 chip: the top `rsu_chip` with the pad ring and three SRAMs, and four copies of the hardened front end
 `rsu_fe`, each with its snapshot SRAM.
 
-![rsu_chip after detailed placement](runs/rsu_chip_place_2_small.png)
+![rsu_chip routed, rsu_chip route 1](runs/rsu_chip_route_1.png)
 
 The chip is not signed off. `rsu_fe` is routed to GDS and passes its whole sign-off (SIGNOFF PASS,
-both modes). The top is placed and its clock trees and routing are in progress; its full sign-off
-has not run.
+both modes). The top is routed to GDS on the trial die of 2,800 um (rsu_chip route 1) and its whole
+sign-off fails: setup -0.398 ns, clock slew, fill density and the scan and crossing declarations, as
+`signoff/pending` lists. The changes that follow from that run (RTL, tree stage, ECO, fill, pad bars,
+configuration) are committed but have not been through a run.
+
+RTL freeze is declared at the commit that adds this sentence. The outline is a square die of
+2,860 um with a core of 2,149.44 x 2,147.04 um, which brings the cells of all levels and the SRAMs
+of rsu_chip route 1 to 52.8% of the core (specification, Die and core size). Later RTL changes need
+a reason from a report, a review or a failing test. The first such reason is open: the windows and
+commands tests fail in gate-level simulation.
 
 ## Targets and results
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | sign-off, rsu_fe | SIGNOFF PASS, both modes | SIGNOFF PASS (30 checks; DRC, LVS, antenna, IR, slack, clocks) | `signoff run signoff/rsu_fe.toml` after rsu_fe route 2 | 4a93415 |
-| sign-off, rsu_chip | SIGNOFF PASS, both modes | not run; placed only | rsu_chip placement 2 | b0708d8 |
-| setup at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | rsu_fe +0.476 ns routed and extracted; rsu_chip +0.37 ns after placement, ideal clocks (estimate) | rsu_fe route 2, rsu_chip placement 2 | 4a93415, b0708d8 |
-| hold at slow and fast | >= 0 | rsu_fe +0.267 ns slow, +0.041 ns fast; rsu_chip not repaired yet | rsu_fe route 2 | 4a93415 |
+| sign-off, rsu_chip | SIGNOFF PASS, both modes | SIGNOFF FAIL, both modes run in full (10 checks pass; slack, clocks, electrical, drc, routing, structure, crossings, equiv, rtl and gatesim fail) | rsu_chip route 1 | 14b9584 |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | rsu_fe +0.476 ns routed and extracted; rsu_chip -0.398 ns routed and extracted (16 endpoints) | rsu_fe route 2, rsu_chip route 1 | 4a93415, 14b9584 |
+| hold at slow and fast | >= 0 | rsu_fe +0.267 ns slow, +0.041 ns fast; rsu_chip +0.027 ns | rsu_fe route 2, rsu_chip route 1 | 4a93415, 14b9584 |
 | constraints by mode, uncertainty, port budgets, drivers, loads | locked limits | rsu_fe sdc, constrained and exceptions pass; rsu_chip early sign-off PARTIAL with all of them passing | `make fe-early chip-early` | 4a93415, b0708d8 |
 | front-end output rate | <= 8 ADC cycles per output | 8 | rsu_fe bench, workload run | 4a93415 |
 | replay throughput | <= 3.0 core cycles per element sample | 3.0 | rsu_chip bench, workload run | cb2baa0 |
 | standard cells | about 32,000 | 71,057 logic cells (4 x 10,463 + 29,205 at the top), `FIR_TAPS` = 12 | cell count record | b0708d8 |
-| core utilization | 53% flat, at RTL freeze | 51.34% on the trial 2,800 um die, placed levels | `make check-utilization CHECKS_STAGE=3_place` | 56cb212 |
-| static IR drop | 3% per rail, 1.0% in rsu_fe | rsu_fe 0.04%; top not run | rsu_fe sign-off | 4a93415 |
-| current density | DC limits of the technology LEF | rsu_fe 10.4% of the Metal1 limit at most; top not run | `flow/checks/current_density.py` | 4a93415 |
-| skew 0.6 ns, insertion 3.5 ns | per domain, SRAM pins included | rsu_fe alone: skew 0.44 ns, insertion 2.25 ns at slow; flat across the chip not run (no top tree yet) | rsu_fe route 2 | 4a93415 |
-| hold buffers | under 8% of cell area | rsu_fe 1.5%; top not routed | rsu_fe route 2 | 4a93415 |
+| core utilization | 53% flat, at RTL freeze | 55.91% on the trial 2,800 um die, routed levels; 52.8% by calculation on the frozen 2,860 um die, not yet routed | `make check-utilization`, rsu_chip route 1 | 14b9584 |
+| static IR drop | 3% per rail, 1.0% in rsu_fe | rsu_fe 0.04%; rsu_chip passes its sign-off ir check | rsu_fe route 2, rsu_chip route 1 | 4a93415, 14b9584 |
+| current density | DC limits of the technology LEF | rsu_fe 10.4%, rsu_chip 25.1% of the limit at most | `make check-current`, rsu_chip route 1 | 14b9584 |
+| skew 0.6 ns, insertion 3.5 ns | per domain, SRAM pins included | flat, func, slow: adc_clk 2.033 ns skew and 4.229 ns insertion, core_clk 1.326 ns and 4.165 ns, host_clk 0.359 ns and 3.385 ns (miss); other modes and corners not run | `make check-clocks`, rsu_chip route 1 | 14b9584 |
+| hold buffers | under 8% of cell area | rsu_fe 1.5%, rsu_chip 1.74% | `make check-hold`, rsu_chip route 1 | 14b9584 |
 | idle power | at most 15% of full load | 6.56% indicative (placed netlists, part of the load window) | `flow/checks/idle_power.py` | 56cb212 |
-| scan | four chains on host pads | four chains stitched and flushed (2,575 to 2,578 flip-flops each, placed netlists) | `make scan-shift` | 106cca5 |
-| signal and supply layers | Metal1 to Metal5, grid on TopMetal1/2 | rsu_fe routed within them; top settings checked | rsu_fe sign-off, `make chip-check` | 4a93415 |
+| scan | four chains on host pads | four chains flushed on the routed netlist (10,308 flip-flops), rsu_fe's chain on its routed netlist | `make scan-shift`, rsu_chip route 1 | 14b9584 |
+| signal and supply layers | Metal1 to Metal5, grid on TopMetal1/2 | rsu_fe routed within them; rsu_chip no routed signal wire above Metal5 (own check; sign-off's item also counts the bond pads and stays open as a tool row) | `make check-signal-layers`, rsu_chip route 1 | 14b9584 |
 
-Every open item stands in `signoff/pending` with its figure.
+Every open item stands in `signoff/pending` with its figure. One row is the command's own limit
+(reason starting with 'tool:'): at the top, its routing item counts the chip's ports, which are the
+bond pads' TopMetal2 squares, against the Metal5 limit for signal routing. The own script
+`flow/checks/signal_layers.tcl` stands in for it.
 
 ## Running
 
