@@ -25,10 +25,10 @@ cases:
 	python3 model/gen_cases.py
 
 bench-fe:
-	signoff run signoff/rsu_fe.toml --only lock,design,bench,mutants -j 4 --out build/signoff/rsu_fe.bench
+	signoff run signoff/rsu_fe.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/rsu_fe.bench
 
 bench-chip:
-	signoff run signoff/rsu_chip.toml --only lock,design,bench,mutants -j 4 --out build/signoff/rsu_chip.bench
+	signoff run signoff/rsu_chip.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/rsu_chip.bench
 
 bench: bench-fe bench-chip
 

@@ -189,8 +189,10 @@ Clocks and modes
 
 The three source clocks are mutually asynchronous. Decimated rates are clock enables and never
 divided clocks. The modes are ``func`` and ``shift``. In ``shift`` the pad ``test_mode`` = 1 selects
-``core_clk`` into the ADC and host trees, forces every clock gate on and takes each reset straight
-from the pad. Scan has four chains, chain k entering on ``host_rx_data[k]`` and leaving on
+``core_clk`` into the ADC and host trees, forces the root clock gates on and takes each reset straight
+from the pad. The clock gates that synthesis adds to register banks open while ``scan_en`` = 1, so
+that every register shifts; in capture (``scan_en`` = 0) each bank keeps its functional enable, as
+in the RTL. Scan has four chains, chain k entering on ``host_rx_data[k]`` and leaving on
 ``host_tx_data[k]``. Chain k holds ``u_fe``\ k and a quarter of the top's registers, with lockup
 latches where it changes tree. The chain inputs are ANDed with ``test_mode`` at the top, so in ``func``
 the host pads have no path into the front ends' scan flip-flops and case analysis removes those pins
@@ -662,8 +664,11 @@ Clock gating and enables
 ------------------------
 
 The idle limit puts gates at the roots of the front-end and datapath trees and of the control tree.
-Every gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with its test enable on
-``test_mode``.
+Every root gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with its test enable on
+``test_mode``. Synthesis adds an ``sg13g2_slgcp_1`` to every bank of eight or more registers with one
+enable; the test enable of those gates is ``scan_en``, so that a bank shifts in ``shift`` and keeps
+its enable in capture. With ``test_mode`` on those gates, the banks would load on every capture edge
+where the RTL holds them, and the gate-level bench would differ from the RTL in test mode.
 
 .. list-table::
    :header-rows: 1

@@ -266,23 +266,46 @@ proc enabled_instances {port pin} {
   return [lsort -unique $found]
 }
 
-set enabled [enabled_instances scan_en SCE]
+set enabled_all [enabled_instances scan_en SCE]
+set enabled {}
+foreach name $enabled_all {
+  if {[[[$block findInst $name] getMaster] findMTerm GATE] eq "NULL"} {
+    lappend enabled $name
+  }
+}
 judge [expr {[llength $enabled] == [llength $flops]}] "scan enable reaches [llength $enabled] of [llength $flops] flip-flops"
 
-set gates 0
+# root gates of the RTL (u_cell) take test mode at their test enable, so that
+# they are open through shift and capture; the gates that synthesis added take
+# the scan enable, so that capture keeps each bank's functional enable
+set root_gates {}
+set added_gates {}
 foreach inst $cells {
   if {[[$inst getMaster] findMTerm GATE] ne "NULL" && [[$inst getMaster] findMTerm SCE] ne "NULL"} {
-    incr gates
+    if {[string match *u_cell [$inst getName]]} {
+      lappend root_gates [$inst getName]
+    } else {
+      lappend added_gates [$inst getName]
+    }
   }
 }
 set tested [enabled_instances $gate_test_port SCE]
-set tested_gates 0
-foreach name $tested {
-  if {[[[$block findInst $name] getMaster] findMTerm GATE] ne "NULL"} {
-    incr tested_gates
+set root_tested 0
+foreach name $root_gates {
+  if {$name in $tested} {
+    incr root_tested
   }
 }
-judge [expr {$gates > 0 && $tested_gates == $gates}] "$gate_test_port reaches the test enable of $tested_gates of $gates clock gates"
+set added_enabled 0
+foreach name $added_gates {
+  if {$name in $enabled_all} {
+    incr added_enabled
+  }
+}
+judge [expr {[llength $root_gates] > 0 && $root_tested == [llength $root_gates]}] \
+  "$gate_test_port reaches the test enable of $root_tested of [llength $root_gates] root clock gates"
+judge [expr {$added_enabled == [llength $added_gates]}] \
+  "scan enable reaches the test enable of $added_enabled of [llength $added_gates] added clock gates"
 
 set visited [dict create]
 set net [[$block findBTerm scan_in] getNet]

@@ -28,14 +28,18 @@ opt -purge
 lassign $::env(SYNTH_CLOCK_GATE) gate_cell gate_pins
 clockgate -pos $gate_cell $gate_pins -min_net_size $::env(SYNTH_CLOCK_GATE_MIN)
 
-# test enable of every gate
-# clockgate can only tie a pin low, so the gates' test enable is joined to the
-# test mode port here. The wrapped root gates already have it and are joined again.
+# test enable of the added gates
+# clockgate can only tie a pin low, so the test enable of each gate it added is
+# joined to the scan enable here: in shift every bank clocks, and in capture
+# (scan enable low) each bank keeps its functional enable, as the RTL does.
+# The root gates of the RTL (instances u_cell of clock_gate) keep their own
+# test enable, test mode, and are left alone.
 lassign $::env(SYNTH_CLOCK_GATE_TEST) test_pin test_port
 yosys cd $top
 set gate_count 0
 foreach path [split [string trim [tee -q -s result.string select -list t:$gate_cell]] "\n"] {
   set name [string range $path [expr {[string first / $path] + 1}] end]
+  if {[string match *u_cell $name]} continue
   connect -port $name $test_pin $test_port
   incr gate_count
 }

@@ -295,19 +295,36 @@ foreach iterm [[[$block findBTerm test_mode] getNet] getITerms] {
     set test_net [$core_side getNet]
   }
 }
-set gates 0
-set forced 0
+# root gates of the RTL (u_cell) take test mode at their test enable; the gates
+# that synthesis added take the scan enable, so that capture keeps each bank's
+# functional enable
+set root_gates {}
+set added_gates {}
 foreach inst $cells {
   if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
-    incr gates
+    if {[string match *u_cell [$inst getName]]} {
+      dict set root_gates [$inst getName] 1
+    } else {
+      dict set added_gates [$inst getName] 1
+    }
   }
 }
+set forced 0
 foreach iterm [loads $test_net] {
-  if {[[$iterm getMTerm] getName] eq "SCE" && [[[$iterm getInst] getMaster] findMTerm GCLK] ne "NULL"} {
+  if {[[$iterm getMTerm] getName] eq "SCE" && [dict exists $root_gates [[$iterm getInst] getName]]} {
     incr forced
   }
 }
-judge [expr {$forced == $gates}] "test_mode pad reaches the test enable of $forced of $gates clock gates"
+set gated 0
+foreach iterm [loads $enable_net] {
+  if {[[$iterm getMTerm] getName] eq "SCE" && [dict exists $added_gates [[$iterm getInst] getName]]} {
+    incr gated
+  }
+}
+judge [expr {[dict size $root_gates] > 0 && $forced == [dict size $root_gates]}] \
+  "test_mode pad reaches the test enable of $forced of [dict size $root_gates] root clock gates"
+judge [expr {$gated == [dict size $added_gates]}] \
+  "scan enable pad reaches the test enable of $gated of [dict size $added_gates] added clock gates"
 
 # whether a net reaches the output pad of a port through a few gates
 proc reaches_pad {net port depth} {

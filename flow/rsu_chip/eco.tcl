@@ -70,6 +70,10 @@ if {$::env(CHIP_ECO_MODE) eq "func"} {
   repair_timing -setup -setup_margin 0.1
 }
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+# Hold buffers are weak cells. On route 1 they left nine SRAM data inputs at
+# up to 1.18 ns of slew, against the SRAMs' 0.595 ns limit, so slew and load
+# are repaired once more after them, with a margin.
+repair_design -slew_margin 20 -cap_margin 15
 
 # new and resized cells to legal sites
 set held {}

@@ -32,7 +32,7 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8474
 export SYNTH_CLOCK_GATE = sg13g2_slgcp_1 GATE:CLK:GCLK
-export SYNTH_CLOCK_GATE_TEST = SCE test_mode
+export SYNTH_CLOCK_GATE_TEST = SCE scan_en
 export SYNTH_CLOCK_GATE_MIN = 8
 
 # floorplan
