@@ -67,6 +67,16 @@ specification's uncertainty; hold before the clock tree is shown for reference o
      - 0
      - 207,433
      - ``rsu_fe_route_2.rst``
+   * - fe route 3
+     - rsu_fe
+     - GDS, whole sign-off (pass, recorded)
+     - +0.43
+     - 0.00
+     - +0.053
+     - 0
+     - 0
+     - 207,426
+     - ``rsu_fe_route_3.rst``
    * - chip place 1, run C
      - rsu_chip
      - detailed placement

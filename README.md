@@ -26,7 +26,7 @@ commands tests fail in gate-level simulation.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off, rsu_fe | SIGNOFF PASS, both modes | SIGNOFF PASS (30 checks; DRC, LVS, antenna, IR, slack, clocks) | `signoff run signoff/rsu_fe.toml` after rsu_fe route 2 | 4a93415 |
+| sign-off, rsu_fe | SIGNOFF PASS, both modes | SIGNOFF PASS (30 checks; DRC, LVS, antenna, IR, slack, clocks, gatesim), figures recorded in `runs/signoff.csv` | `signoff run signoff/rsu_fe.toml --record` after rsu_fe route 3 | ec97965 |
 | sign-off, rsu_chip | SIGNOFF PASS, both modes | SIGNOFF FAIL, both modes run in full (10 checks pass; slack, clocks, electrical, drc, routing, structure, crossings, equiv, rtl and gatesim fail) | rsu_chip route 1 | 14b9584 |
 | setup at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | rsu_fe +0.476 ns routed and extracted; rsu_chip -0.398 ns routed and extracted (16 endpoints) | rsu_fe route 2, rsu_chip route 1 | 4a93415, 14b9584 |
 | hold at slow and fast | >= 0 | rsu_fe +0.267 ns slow, +0.041 ns fast; rsu_chip +0.027 ns | rsu_fe route 2, rsu_chip route 1 | 4a93415, 14b9584 |
@@ -58,13 +58,14 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-test, both levels' design and bench checks (with rsu_fe's mutants), rsu_fe
+It runs the model's self-test, both levels' design, bench, mutant and coverage checks (90% of lines
+and branches), rsu_fe
 through detailed placement with its floorplan, scan and placement checks, and early sign-off on the
 placed rsu_fe and on the top's synthesized netlist. Other targets:
 
 | target | what it does |
 |---|---|
-| `make bench` | sign-off design and bench checks at both levels |
+| `make bench` | sign-off design, bench, mutant and coverage checks at both levels |
 | `make mutants` | mutant checks at both levels |
 | `make fe-place fe-timing fe-check fe-place-check fe-views` | rsu_fe flow and its checks, views for the top |
 | `make chip-place chip-timing chip-check chip-place-check chip-early` | rsu_chip flow on rsu_fe's views |
