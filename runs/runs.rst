@@ -107,3 +107,13 @@ specification's uncertainty; hold before the clock tree is shown for reference o
      - 11 rules
      - 668,330
      - ``rsu_chip_route_1.rst``
+   * - chip route 2
+     - rsu_chip
+     - routed; ECO's first round unfinished
+     - -0.700 (ECO estimate)
+     - -2.9
+     - +0.050 (ECO estimate)
+     - 0
+     - not run
+     - see record
+     - ``rsu_chip_route_2.rst``
