@@ -67,8 +67,8 @@ target                  what it does
                         model
 ``make reset-x``        the four-state reset simulation (Icarus) in which no control output
                         is unknown after reset
-``make bench``          sign-off's design and bench checks of ``rsu_fe`` (with mutants) and
-                        ``rsu_chip`` on the RTL, each run ending in BENCH PASS or BENCH FAIL
+``make bench``          sign-off's design, bench, mutant and coverage checks of ``rsu_fe``
+                        and ``rsu_chip`` on the RTL
 ``make mutants``        the mutant runs of both levels
 ``make fe-place``       ``rsu_fe`` through detailed placement, with ``fe-timing``,
                         ``fe-check``, ``fe-place-check`` and ``fe-early``
@@ -80,9 +80,10 @@ target                  what it does
                         placement with its checks, and the early sign-off of both levels)
 ======================  ==================================================================
 
-The front end's stages beyond placement (``fe-cts``, ``fe-route``, ``fe-final``) exist, while the
-top's clock tree, routing and a ``make signoff`` that rebuilds every level and runs the sign-off
-command are not yet written. The flow runs use at most four threads.
+Both levels have every stage to GDS (``fe-final``, ``fe-views``, ``chip-gds``), and ``make signoff``
+rebuilds both levels, runs the sign-off command at each and then the own checks. ``rsu_fe`` runs at
+four threads on CPUs 0-3 (``FE_CPUS``), the top at eight on CPUs 0-7 (``CHIP_CPUS``,
+``CHIP_THREADS``); a run repeats exactly only at the same thread count.
 
 Flow settings that the design needs
 -----------------------------------
@@ -103,14 +104,26 @@ Flow settings that the design needs
 What is open
 ------------
 
-- The final die. It is set at RTL freeze for a flat utilization of 53%, about 2,764 um on the trial's
-  figures (hand estimate), and that floorplan has not been placed.
+``signoff/pending`` holds every open item with its figure; the runs it names have records in
+``runs/``. In short:
+
+- The top on the frozen die (rsu_chip route 2) is routed; its ECO, final database, GDS and sign-off
+  were not finished at its record.
+- Setup: the snapshot sequencer's availability and backlog compares feed its training counter
+  through 44 cells (-0.700 ns at the ECO's estimate, rsu_chip route 2). Repair cannot shorten the
+  path; the RTL needs the compare registered, which changes the abort pulse that ``u_aborted``
+  counts and so needs its own test.
+- Clock insertion: the front end's own tree takes 2.30 ns at the slow corner, and the pad, the root
+  gates and the trunk to the farther copies bring its registers past the 3.5 ns limit (rsu_chip
+  route 2's tree stage: target 3.917 ns in shift, front-end pins up to 0.45 ns late).
+- Placement buffers of the smallest size on long crossing wires gave -3.590 ns before the top's
+  ECO and made it re-route 1,343 nets.
 - The cell count. At ``FIR_TAPS`` = 12 the chip synthesizes to 71,057 logic cells against the
   requirement's 32,000, which the design review records as a miss.
-- The measured figures that replace the hand estimates of the specification (SRAM read slack with
-  the clock tree, hold-buffer area, idle and full-load power, static IR drop and current density).
-- The top's clock-tree and routing stages and ``make signoff``. The placement runs so far use the
-  front end's placed abstract, so their timing is an estimate.
+- Mutant survivors at the top (``make bench-chip``): ``u_aborted.full`` stuck at 0 (no bench run
+  saturates a 16-bit event counter), ``u_queue.drop`` stuck at 0, a trellis metric bit, a constant
+  bit in ``fe_ctl``, and four control survivors on ``declare``, ``clear`` and ``start`` in
+  ``snap_seq``, ``demod`` and ``acq``. In ``rsu_fe``, ``clear`` stuck at 0 in ``run || clear``.
 - The acquisition path (40 of 48 cycles) and the time to pass 2 were measured in a simulation of the
   datapath RTL that has no run record. The chip bench checks the core-side part through the RTL
   assertion in every run.
