@@ -13,9 +13,10 @@ Commands::
     make check-utilization CHECKS_STAGE=5_route
     signoff run signoff/rsu_chip.toml --only gatesim -j 6 --out build/signoff/rsu_chip.gatesim
 
-The run reached the routed database and the ECO stage. At the close of the session the ECO's
-first round was still routing its 1,343 changed nets (2 router violations left after 18
-iterations); the final database, the GDS and the sign-off of this layout are not there yet.
+The run reached the routed database and the ECO stage. At the last record the ECO's first
+round had routed its 1,343 changed nets to no violation (after 30 iterations), placed 43 antenna
+diodes and routed clean again, placed 3 more and was routing once more; its second round
+(``shift``), the final database, the GDS and the sign-off of this layout are not there yet.
 The figures below are what the run had written by then.
 
 Stages
@@ -108,8 +109,9 @@ later than the capture clock. Repair cannot shorten it; it needs the compare reg
 RTL, a change that this report is the reason for.
 
 The round added 363 cells and routed 1,343 nets again (route 1: 131 cells, 366 nets). The router
-went from 9,211 violations to 2 in 18 iterations over two hours, most of it in the band of wires
-between the table SRAMs and the frame queue SRAM, where the top's logic stands.
+went from 9,211 violations to 2 in 17 iterations, held at 2 for 12 more and ended at 0, over two
+and a half hours; each antenna round routes again. The crowded part is the band of wires between
+the table SRAMs and the frame queue SRAM, where the top's logic stands.
 
 .. image:: rsu_chip_route_2.png
 
