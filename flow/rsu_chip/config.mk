@@ -79,7 +79,12 @@ export PDN_TCL = $(CHIP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(CHIP_FLOW)/pad_links.tcl
 
 # placement
-export PLACE_DENSITY = 0.78
+# The top's cells take 37% of the rows left beside the macros. At a density
+# of 0.78 route 2 packed them into the band between the SRAMs and the front
+# ends, and the detailed router took long ways round there: one crossing's
+# net of 407 um half-perimeter was routed over 1,840 um. At 0.60 they spread
+# over more of the empty rows.
+export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW)/place_repair.tcl
 
@@ -108,6 +113,7 @@ export POST_CTS_TCL = $(CHIP_FLOW)/cts_repair.tcl
 # the gates they drive, since their abstracts carry no antenna areas. Fill
 # cells carry no decap, which breaks Metal1 spacing on this kit.
 export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/pre_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/post_grt.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # layout
