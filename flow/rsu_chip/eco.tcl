@@ -72,7 +72,12 @@ if {$::env(CHIP_ECO_MODE) eq "func"} {
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 # Hold buffers are weak cells. On route 1 they left nine SRAM data inputs at
 # up to 1.18 ns of slew, against the SRAMs' 0.595 ns limit, so slew and load
-# are repaired once more after them, with a margin.
+# are repaired once more after them, with a margin. The nets that hold
+# repair split are routed globally first: on rsu_chip route 3 the shift
+# round stopped here with RSZ-0074 (a split net's route reached one of its
+# two pins).
+global_route -end_incremental
+global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 15
 
 # new and resized cells to legal sites

@@ -1,10 +1,13 @@
 # Activ and GatPoly fill in tiles, in the top cell, inside the seal ring.
 # Usage: klayout -zz -r fill_activ.py -rd input=IN.gds -rd output=OUT.gds
 # The kit's own Activ and poly fill works on the flat layout and does not
-# finish on a die of this size. Here every placed cell's outline, grown by
+# finish on a die of this size. Here every placed cell's outline, filler
+# cells included, grown by
 # the fill rules' largest spacing, keeps the fill out, so only the pad ring's
 # gaps, the margin around the core, the macros' halos and the channels are
 # filled.
+import re
+
 import pya
 
 layout = pya.Layout()
@@ -37,7 +40,9 @@ for instance in top.each_inst():
         for layer in device_layers:
             keepout += pya.Region(instance.cell.begin_shapes_rec(layer)).transformed(instance.cplx_trans)
         continue
-    if name.lower().startswith("via") or name.endswith("_FILL_CELL") or "_fill_" in name:
+    # the metal fill's own tiles; the filler cells of the rows (sg13g2_fill_N)
+    # hold diffusion and stay in the keep-out
+    if name.lower().startswith("via") or name.endswith("_FILL_CELL") or re.match(r"metal\d+_fill_\d+nm$", name):
         continue
     keepout.insert(instance.bbox())
 keepout.merge()

@@ -13,7 +13,7 @@ set domains {adc_clk core_clk host_clk}
 set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
 # A flip-flop that samples a pad or another clock tree directly is a
-# synchronizer's first stage, and no chain may end on one.
+# synchronizer's first stage, and no chain or segment may end on one.
 proc scan_first_stage {inst root} {
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} {
@@ -97,19 +97,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     continue
   }
 
-  # end the chain on a flip-flop that is no synchronizer's first stage
-  lassign [lrange $segments end-1 end] domain segment
-  for {set index [expr {[llength $segment] - 1}]} {$index >= 0} {incr index -1} {
-    if {![scan_first_stage [lindex $segment $index] $domain]} {
-      break
+  # End every segment on a flip-flop that is no synchronizer's first stage:
+  # the last one ends the chain, each other one feeds a lockup latch of the
+  # next tree. rsu_chip route 2 ended its adc segment on the window input's
+  # first stage, and sign-off's crossing check failed it.
+  set ordered {}
+  foreach {domain segment} $segments {
+    for {set index [expr {[llength $segment] - 1}]} {$index >= 0} {incr index -1} {
+      if {![scan_first_stage [lindex $segment $index] $domain]} {
+        break
+      }
     }
+    if {$index < 0} {
+      utl::error FLW 962 "Chain $chain has no flip-flop to end its $domain segment on."
+    }
+    set ending [lindex $segment $index]
+    lappend ordered $domain [concat [lreplace $segment $index $index] [list $ending]]
   }
-  if {$index < 0} {
-    utl::error FLW 962 "Chain $chain has no flip-flop to end on in $domain."
-  }
-  set ending [lindex $segment $index]
-  set segment [concat [lreplace $segment $index $index] [list $ending]]
-  set segments [lreplace $segments end end $segment]
+  set segments $ordered
 
   # stitch, with a lockup latch on the earlier tree where the tree changes
   set previous $chain_out
