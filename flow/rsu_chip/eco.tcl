@@ -72,13 +72,18 @@ if {$::env(CHIP_ECO_MODE) eq "func"} {
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 # Hold buffers are weak cells. On route 1 they left nine SRAM data inputs at
 # up to 1.18 ns of slew, against the SRAMs' 0.595 ns limit, so slew and load
-# are repaired once more after them, with a margin. The nets that hold
-# repair split are routed globally first: on rsu_chip route 3 the shift
-# round stopped here with RSZ-0074 (a split net's route reached one of its
-# two pins).
+# are repaired once more after them, with a margin, on global routes of
+# the nets that hold repair split. On rsu_chip route 3 the shift round
+# stopped here with RSZ-0074 (net _28481_: its route reached one of its two
+# pins), with and without routing those nets first; the repair then runs
+# on placement parasitics.
 global_route -end_incremental
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 15
+if {[catch {repair_design -slew_margin 20 -cap_margin 15} message]} {
+  puts "eco: load repair on global routes stopped ($message); repaired on placement parasitics"
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 15
+}
 
 # new and resized cells to legal sites
 set held {}
