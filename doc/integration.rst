@@ -84,6 +84,9 @@ Both levels have every stage to GDS (``fe-final``, ``fe-views``, ``chip-gds``), 
 rebuilds both levels, runs the sign-off command at each and then the own checks. ``rsu_fe`` runs at
 four threads on CPUs 0-3 (``FE_CPUS``), the top at eight on CPUs 0-7 (``CHIP_CPUS``,
 ``CHIP_THREADS``); a run repeats exactly only at the same thread count.
+``CHIP_ECO_SKIP=1`` takes the routed top to the final stage and the GDS without the ECO, in a work
+folder of its own (``CHIP_WORK``, ``STAMPS``), for the checks that do not depend on it; sign-off reads
+such a folder with ``-D chip_results=FOLDER``. Its timing is never a sign-off figure.
 
 Flow settings that the design needs
 -----------------------------------
@@ -107,17 +110,23 @@ What is open
 ``signoff/pending`` holds every open item with its figure; the runs it names have records in
 ``runs/``. In short:
 
-- The top on the frozen die (rsu_chip route 2) is routed; its ECO, final database, GDS and sign-off
-  were not finished at its record.
-- Setup: the snapshot sequencer's availability and backlog compares feed its training counter
-  through 44 cells (-0.700 ns at the ECO's estimate, rsu_chip route 2). Repair cannot shorten the
-  path; the RTL needs the compare registered, which changes the abort pulse that ``u_aborted``
-  counts and so needs its own test.
+- The top on the frozen die has GDS and a full sign-off in both modes (rsu_chip route 3): LVS,
+  antenna, IR, gatesim, equivalence and hold pass; one setup endpoint, one crossing, six
+  electrical items and the DRC items stay open (``runs/rsu_chip_route_3.rst``).
+- Setup: one endpoint at -0.146 ns (route 3), the enable of a fine clock gate whose clock pin sits
+  at the root of its gated branch. Route 2's snapshot-sequencer compare path (-0.700 ns at its ECO)
+  was met in route 3 after the global-route stage's repair on fresh routes; the RTL change that it
+  called for was not made.
+- Scan: the stitch now ends every segment, not only each chain, off a synchronizer's first stage.
+  Route 3 was placed before that change and fails the crossing check on one lockup latch; route 4
+  carries the change, and its ECO stopped with DRT-1231 on an SRAM address pin
+  (``u_frame_q.u_macro/B_ADDR[6]``), which the ECO does not yet handle.
 - Clock insertion: the front end's own tree takes 2.30 ns at the slow corner, and the pad, the root
-  gates and the trunk to the farther copies bring its registers past the 3.5 ns limit (rsu_chip
-  route 2's tree stage: target 3.917 ns in shift, front-end pins up to 0.45 ns late).
-- Placement buffers of the smallest size on long crossing wires gave -3.590 ns before the top's
-  ECO and made it re-route 1,343 nets.
+  gates and the trunk to the farther copies bring its registers past the 3.5 ns limit (route 3,
+  flat, func, slow: 4.753 ns core_clk, skew 1.354 ns). It needs a shorter tree in ``rsu_fe`` or
+  front-end clock pins facing the clock pads.
+- Utilization: 53.88% flat on route 3, which does not round to the specification's 53%; the
+  repair at global route, the lower placement density and the ECO added cells to route 2's 53.41%.
 - The cell count. At ``FIR_TAPS`` = 12 the chip synthesizes to 71,057 logic cells against the
   requirement's 32,000, which the design review records as a miss.
 - Mutant survivors at the top (``make bench-chip``): ``u_aborted.full`` stuck at 0 (no bench run

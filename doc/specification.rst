@@ -803,6 +803,9 @@ run is still to come. The plan's 2,570 um die (core 1,860 um) was sized for 32,0
 27.9 um^2 and is left behind with the cell count. The sign-off figure of each level counts its own
 box and is reported beside the flat figure.
 
+The target is a whole percent, so the script passes a flat figure that rounds to 53% (52.50% up to
+under 53.50%) and fails any other, a die too large for its cells as well as one too small.
+
 Around the core, from the die edge inward, lie the seal ring (70 um), the bond pads (70 um), the I/O
 row (180 um, pad cells 80 um wide) and a 35 um gap that holds the core ring. On the trial die each I/O
 row is 2,160 um long between the 180 um corner cells and holds 20 pads at a pitch of 106 um, so

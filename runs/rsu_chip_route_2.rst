@@ -13,11 +13,11 @@ Commands::
     make check-utilization CHECKS_STAGE=5_route
     signoff run signoff/rsu_chip.toml --only gatesim -j 6 --out build/signoff/rsu_chip.gatesim
 
-The run reached the routed database and the ECO stage. At the last record the ECO's first
-round had routed its 1,343 changed nets to no violation (after 30 iterations), placed 43 antenna
-diodes and routed clean again, placed 3 more and was routing once more; its second round
-(``shift``), the final database, the GDS and the sign-off of this layout are not there yet.
-The figures below are what the run had written by then.
+The run reached the routed database and the ECO stage. The ECO's first round routed its 1,343
+changed nets to no violation (after 30 iterations), placed 43 antenna diodes and routed clean
+again, placed 3 more and was routing once more when the run was stopped; it did not
+finish. The routed database was then taken to the final stage, the GDS and the full sign-off
+without the ECO, in a work folder of its own (section Without the ECO below).
 
 Stages
 ------
@@ -118,3 +118,70 @@ the table SRAMs and the frame queue SRAM, where the top's logic stands.
 The picture is the routed database before the ECO (``5_route.odb``). The top's logic gathers
 in the north between the SRAMs and along the east edge; the rest of the core beside the front
 ends is empty rows.
+
+Without the ECO: final, GDS and the full sign-off
+-------------------------------------------------
+
+Commands (the routed database copied to ``build/rsu_chip_r2n`` with its stamps)::
+
+    make chip-gds CHIP_WORK=$PWD/build/rsu_chip_r2n STAMPS=build/stamps_r2n CHIP_ECO_SKIP=1 \
+      CHIP_CPUS=8-11 CHIP_THREADS=4
+    taskset -c 8-14 signoff run signoff/rsu_chip.toml \
+      -D chip_results=build/rsu_chip_r2n/results/ihp-sg13g2/rsu_chip/base -j 7
+    make -k check-utilization check-hold check-signal-layers CHIP_WORK=$PWD/build/rsu_chip_r2n \
+      CHECKS=build/own_checks/r2n
+
+Final stage and GDS took 15 minutes; the sign-off, both modes, 58 minutes (DRC alone 9 minutes
+after the rest). Its verdict::
+
+    SIGNOFF FAIL rsu_chip (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure,
+    lvs; open: crossings, routing, drc, slack, clocks, electrical, record
+
+gatesim (14 of 15 items, every test on the synthesized and the final netlist), equiv, rtl and
+structure failed only on their pending rows, which nothing failed under any more: the clock gates'
+scan enable, the scan declaration and the lockup latches' entry cured them. The rows are gone.
+
+The other findings, each with what followed:
+
+- lvs: 5,580 shorts between VSS and the inside of filler cells, and 25,299 device shapes outside
+  the netlist's cells, on 5 um steps. ``flow/rsu_chip/fill_activ.py`` skipped every cell whose
+  name holds ``_fill_`` when it built the keep-out of its Activ and GatPoly tiles, so the rows'
+  filler cells (``sg13g2_fill_N``) were filled over. The same fill gave drc its AFil.c (383,818),
+  AFil.c1 (19,157), AFil.d (14,577), GFil.d (110,734) and GFil.e (9,051) counts. The script now
+  skips only the metal fill's own tiles.
+- drc besides: Metal2 coverage under 25% in 3 windows of 800 um, at (1200, 1600), (2000, 1600) and
+  (2000, 2000).
+- crossings: chain 2's adc segment ended on ``u_fe_ctl.u_win_sync.first``, the first stage of the
+  window input's synchronizer, which fed the lockup latch ``scan_lockup_2_core_clk``. The stitch
+  guarded only each chain's end; it now ends every segment off a first stage.
+- slack, func, slow: setup -3.590 ns, the figure the ECO had estimated (the ECO's extraction and
+  capacitance scaling agree with sign-off's to the picosecond here); hold -0.382 ns slow and
+  -0.297 ns fast; in shift a removal miss of -0.600 ns from ``rst_n`` into the host reset
+  synchronizer. The ECO is the stage that repairs these; here it was left out.
+- electrical: 41 pins over the cells' slew limits at the slow corner (4.49 ns), 17 over 300 fF,
+  ``u_table_key``'s address pins at 0.755 ns typical against the SRAM's 0.476 ns.
+- clocks: slew up to 333 ps typical on 8 of 4,726 clock pins, the worst
+  ``u_fe_ctl.ack_start[3]/CLK``, on a net of 6 pins 1,015 um across, driven by a buffer that the
+  global-route stage's load repair put on the tree (``wire15869``).
+- routing: the 'tool:' row, tried again with signoff 1.6d: the item still counts the 64 bond
+  pads on TopMetal2. The own check finds no routed signal wire above Metal5 (0 of 38,606 nets).
+- passed: lock, design, size, placement, corners, antenna, bench, grid, coverage, parasitics,
+  exceptions, constrained, sdc, macros, power, ir, mutants, levels, goals.
+
+Own checks on this layout: hold cells 1.64% of the top's cell area (rsu_fe 1.63%), no signal wire
+above Metal5, flat utilization 53.41% (the script, which now passes a figure that rounds to the
+specification's 53%, passes it). Flat timing, clock trees, idle power and current density were not
+run on it: it has no ECO, and route 3 replaced it.
+
+Why the crossings had been hidden
+---------------------------------
+
+A global route made afresh on the stage's own ``5_1_grt.odb`` read the path into
+``u_cmd.u_frames_ok.count[0]`` at -1.036 ns, with ``place12390`` (``sg13g2_buf_1``) into 0.215 pF;
+the stage's last estimate had no crossing among its violators. The stock stage repairs, legalises,
+and routes only the changed nets again, and its routes at the end did not belong to the final
+placement: the guide of net ``_30166_``, for one, held pieces that did not meet. The detailed
+router then took long ways round in the crowded band: net ``net11898``, 407 um of half-perimeter,
+was routed over 1,840 um (0.343 pF extracted against 0.096 pF at global route). Route 3 routes
+again from scratch after the stock repair and repairs on those routes, and places at a density of
+0.60.

@@ -117,3 +117,33 @@ specification's uncertainty; hold before the clock tree is shown for reference o
      - not run
      - see record
      - ``rsu_chip_route_2.rst``
+   * - chip route 2, no ECO
+     - rsu_chip
+     - GDS, full sign-off (the ECO left out)
+     - -3.590
+     - -454.8
+     - -0.382
+     - 0
+     - fill over filler cells (LVS and DRC fail)
+     - 695,461
+     - ``rsu_chip_route_2.rst``
+   * - chip route 3
+     - rsu_chip
+     - GDS, full sign-off
+     - -0.146
+     - -0.146
+     - +0.051
+     - 0
+     - 5 coverage windows (M2 4, M3 1)
+     - 717,090
+     - ``rsu_chip_route_3.rst``
+   * - chip route 4
+     - rsu_chip
+     - routed; ECO stopped (DRT-1231)
+     - +0.033 (ECO's extraction, before repair)
+     - 0.00
+     - -0.191 (before repair)
+     - 0
+     - not run
+     - see record
+     - ``rsu_chip_route_3.rst``

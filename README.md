@@ -8,45 +8,46 @@ reports to a host over a nibble link. It is built in IHP SG13G2 at a 118 MHz cor
 chip: the top `rsu_chip` with the pad ring and three SRAMs, and four copies of the hardened front end
 `rsu_fe`, each with its snapshot SRAM.
 
-![rsu_chip routed, rsu_chip route 2 before its ECO](runs/rsu_chip_route_2.png)
+![rsu_chip final layout, rsu_chip route 3](runs/rsu_chip_route_3.png)
 
 The chip is not signed off. `rsu_fe` is routed to GDS and passes its whole sign-off (SIGNOFF PASS,
-both modes, rsu_fe route 3, figures recorded). The top's whole sign-off has run once, on the trial
-die of 2,800 um (rsu_chip route 1), and failed: setup -0.398 ns, clock slew, fill density and the
-scan and crossing declarations, as `signoff/pending` lists. The changes that follow from it are in
-the flow. Their run on the frozen die (rsu_chip route 2) is routed; its ECO was still routing at
-the last record, so that layout has no GDS and no sign-off yet. That run's ECO estimate leaves
-setup at -0.700 ns behind a path that only an RTL change shortens, and its tree stage cannot meet
-the 3.5 ns insertion (runs/rsu_chip_route_2.rst).
+both modes, rsu_fe route 3, figures recorded). The top on the frozen die has GDS and has run its
+whole sign-off in both modes (rsu_chip route 3): LVS, antenna, IR, gatesim, equivalence, clocks and
+hold pass; setup misses by 0.146 ns on one endpoint (a fine clock gate's enable), one scan lockup
+latch takes a synchronizer's first stage, and six electrical items and the DRC items stay open, as
+`signoff/pending` lists (runs/rsu_chip_route_3.rst). The scan change that cures the crossing is in
+the flow; its run (rsu_chip route 4) stopped in its ECO. The 3.5 ns clock insertion is out of reach
+with the front end's own tree of 2.30 ns.
 
 RTL freeze is declared at the commit that adds this sentence. The outline is a square die of
 2,860 um with a core of 2,149.44 x 2,147.04 um, which brings the cells of all levels and the SRAMs
 of rsu_chip route 1 to 52.8% of the core (specification, Die and core size). Later RTL changes need
 a reason from a report, a review or a failing test. The gate-level failure of the windows and
 commands tests came from synthesis, not the RTL: the clock gates that synthesis adds now take the
-scan enable. rsu_chip route 2 gives the first reason from a report: the snapshot sequencer's
-availability and backlog compares feed its training counter through 44 cells (setup -0.700 ns).
+scan enable. rsu_chip route 2 gave the first reason from a report: the snapshot sequencer's availability and
+backlog compares feed its training counter through 44 cells (setup -0.700 ns at its ECO). Route 3
+met that path without an RTL change, after repair on fresh global routes, so the RTL is unchanged.
 
 ## Targets and results
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | sign-off, rsu_fe | SIGNOFF PASS, both modes | SIGNOFF PASS (30 checks; DRC, LVS, antenna, IR, slack, clocks, gatesim), figures recorded in `runs/signoff.csv` | `signoff run signoff/rsu_fe.toml --record` after rsu_fe route 3 | ec97965 |
-| sign-off, rsu_chip | SIGNOFF PASS, both modes | SIGNOFF FAIL, both modes run in full (10 checks pass; slack, clocks, electrical, drc, routing, structure, crossings, equiv, rtl and gatesim fail) | rsu_chip route 1 | 14b9584 |
-| setup at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | rsu_fe +0.426 ns routed and extracted; rsu_chip -0.398 ns routed and extracted (16 endpoints), route 2 -0.700 ns at the ECO's estimate | rsu_fe route 3, rsu_chip routes 1 and 2 | ec97965, 14b9584 |
-| hold at slow and fast | >= 0 | rsu_fe +0.053 ns; rsu_chip +0.027 ns | rsu_fe route 3, rsu_chip route 1 | ec97965, 14b9584 |
+| sign-off, rsu_chip | SIGNOFF PASS, both modes | SIGNOFF FAIL, both modes run in full: 24 checks pass (LVS, antenna, IR, gatesim, equiv, rtl, structure, power, bench, mutants, coverage among them); open: slack (1 endpoint), crossings (1 lockup latch), electrical (6 items), drc (5 coverage windows), routing (tool row), record; clocks failed only on its pending row, now removed | rsu_chip route 3 | e45c248 |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | rsu_fe +0.426 ns routed and extracted; rsu_chip -0.146 ns routed and extracted, 1 endpoint (a fine clock gate's enable); the same flat across both levels' netlists and parasitics (`flow/checks/flat_timing.tcl`) | rsu_fe route 3, rsu_chip route 3 | ec97965, e45c248 |
+| hold at slow and fast | >= 0 | rsu_fe +0.053 ns; rsu_chip passes at every corner in both modes, flat +0.051 ns (func fast) | rsu_fe route 3, rsu_chip route 3 | ec97965, e45c248 |
 | constraints by mode, uncertainty, port budgets, drivers, loads | locked limits | rsu_fe sdc, constrained and exceptions pass; rsu_chip early sign-off PARTIAL with all of them passing | `make fe-early chip-early` | 4a93415, b0708d8 |
 | front-end output rate | <= 8 ADC cycles per output | 8 | rsu_fe bench, workload run | 4a93415 |
 | replay throughput | <= 3.0 core cycles per element sample | 3.0 | rsu_chip bench, workload run | cb2baa0 |
 | standard cells | about 32,000 | 71,057 logic cells (4 x 10,463 + 29,205 at the top), `FIR_TAPS` = 12 | cell count record | b0708d8 |
-| core utilization | 53% flat, at RTL freeze | 53.41% on the frozen 2,860 um die, routed levels before the top's ECO (the script's bound of 53.00% reports a miss); 55.91% on the trial 2,800 um die | `make check-utilization CHECKS_STAGE=5_route`, rsu_chip route 2, rsu_fe route 3 | ec97965 |
-| static IR drop | 3% per rail, 1.0% in rsu_fe | rsu_fe 0.043%; rsu_chip passes its sign-off ir check (trial die's source points; the frozen die's are in the configuration, not yet judged) | rsu_fe route 3, rsu_chip route 1 | ec97965, 14b9584 |
-| current density | DC limits of the technology LEF | rsu_fe 10.4%, rsu_chip 25.1% of the limit at most | `make check-current`, rsu_chip route 1 | 14b9584 |
-| skew 0.6 ns, insertion 3.5 ns | per domain, SRAM pins included | flat, func, slow: adc_clk 2.033 ns skew and 4.229 ns insertion, core_clk 1.326 ns and 4.165 ns, host_clk 0.359 ns and 3.385 ns (miss); other modes and corners not run | `make check-clocks`, rsu_chip route 1 | 14b9584 |
-| hold buffers | under 8% of cell area | rsu_fe 1.5%, rsu_chip 1.74% | `make check-hold`, rsu_chip route 1 | 14b9584 |
-| idle power | at most 15% of full load | 6.56% indicative (placed netlists, part of the load window) | `flow/checks/idle_power.py` | 56cb212 |
-| scan | four chains on host pads | four chains flushed on the routed netlist (10,308 flip-flops), rsu_fe's chain on its routed netlist | `make scan-shift`, rsu_chip route 1 | 14b9584 |
-| signal and supply layers | Metal1 to Metal5, grid on TopMetal1/2 | rsu_fe routed within them; rsu_chip no routed signal wire above Metal5 (own check; sign-off's item also counts the bond pads and stays open as a tool row) | `make check-signal-layers`, rsu_chip route 1 | 14b9584 |
+| core utilization | 53% flat, at RTL freeze | 53.88% on the frozen 2,860 um die, final databases (miss: it does not round to 53%); 53.41% on route 2 before its ECO | `make check-utilization`, rsu_chip route 3, rsu_fe route 3 | e45c248 |
+| static IR drop | 3% per rail, 1.0% in rsu_fe | rsu_fe 0.043%; rsu_chip 0.28% (3.36 mV) at the frozen die's 4 source points a rail | rsu_fe route 3, rsu_chip route 3 | ec97965, e45c248 |
+| current density | DC limits of the technology LEF | rsu_fe 8.0%, rsu_chip 20.9% of the limit at most | `make check-current`, rsu_chip route 3 | e45c248 |
+| skew 0.6 ns, insertion 3.5 ns | per domain, SRAM pins included | flat, slow: insertion adc_clk 4.106 ns, core_clk 4.753 ns, host_clk 3.739 ns, skew 1.222, 1.354 and 0.354 ns in func, scan_clk 1.430 ns in shift (miss); fast: func passes, shift skew 0.658 ns | `make check-clocks`, rsu_chip route 3 | e45c248 |
+| hold buffers | under 8% of cell area | rsu_fe 1.63%, rsu_chip 2.27% | `make check-hold`, rsu_chip route 3 | e45c248 |
+| idle power | at most 15% of full load | 6.56% indicative (placed netlists, part of the load window); on rsu_chip route 3's final netlists the load window's simulation did not finish | `flow/checks/idle_power.py` | 56cb212 |
+| scan | four chains on host pads | four chains flushed on the routed netlist (10,318 flip-flops), rsu_fe's chain on its routed netlist (1,401) | `make scan-shift`, rsu_chip route 3 | e45c248 |
+| signal and supply layers | Metal1 to Metal5, grid on TopMetal1/2 | rsu_fe routed within them; rsu_chip no routed signal wire above Metal5 in 39,604 nets (own check; sign-off's item also counts the bond pads and stays open as a tool row) | `make check-signal-layers`, rsu_chip route 3 | e45c248 |
 
 Every open item stands in `signoff/pending` with its figure. One row is the command's own limit
 (reason starting with 'tool:'): at the top, its routing item counts the chip's ports, which are the
