@@ -120,7 +120,8 @@ Own checks on the final databases (``make -k own-checks``, ``make scan-shift``,
 .. image:: rsu_chip_route_3.png
 
 The picture is the final database. The top's logic now covers the north band and the east column
-down to the south-east corner.
+down to the south-east corner. ``rsu_chip_route_3_grid.png`` shows the same database with the
+supply grid (``flow/rsu_chip/image.tcl``).
 
 rsu_chip route 4
 ----------------
@@ -144,3 +145,4 @@ round added 324 cells and routed 2,517 nets again, and stopped in the fourth ite
 
 on an SRAM address pin. The ECO does not handle this error yet; destroying that net's wires too and
 routing again is the next step. Route 4 has no final database, GDS or sign-off.
+
