@@ -120,7 +120,8 @@ What is open
 - Scan: the stitch now ends every segment, not only each chain, off a synchronizer's first stage.
   Route 3 was placed before that change and fails the crossing check on one lockup latch; route 4
   carries the change, and its ECO stopped with DRT-1231 on an SRAM address pin
-  (``u_frame_q.u_macro/B_ADDR[6]``), which the ECO does not yet handle.
+  (``u_frame_q.u_macro/B_ADDR[6]``), which the ECO does not yet handle: the error reaches Tcl as
+  the bare code, without the pin's name.
 - Clock insertion: the front end's own tree takes 2.30 ns at the slow corner, and the pad, the root
   gates and the trunk to the farther copies bring its registers past the 3.5 ns limit (route 3,
   flat, func, slow: 4.753 ns core_clk, skew 1.354 ns). It needs a shorter tree in ``rsu_fe`` or

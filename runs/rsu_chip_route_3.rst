@@ -143,6 +143,10 @@ round added 324 cells and routed 2,517 nets again, and stopped in the fourth ite
 
     [ERROR DRT-1231] Pin u_frame_q.u_macro/B_ADDR[6] does not have access point
 
-on an SRAM address pin. The ECO does not handle this error yet; destroying that net's wires too and
-routing again is the next step. Route 4 has no final database, GDS or sign-off.
+on an SRAM address pin. A second run of the stage with ``detailed_route`` inside a Tcl ``catch``,
+meant to destroy that pin's net's wires and route again, stopped at the same place after 25
+minutes: the error that reaches Tcl holds only ``DRT-1231``, not the pin's name, so the retry never
+started, and the change was not kept. The ECO does not handle this error yet; the pin has to be
+found another way (the pins of the nets that the round changed at the SRAMs, say) before the
+router runs again. Route 4 has no final database, GDS or sign-off.
 
