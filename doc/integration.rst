@@ -363,11 +363,14 @@ clock, because the top's ADC tree is up to 2.8 ns long at the fast corner.
 Clock insertion and skew
 ------------------------
 
-The figures below come from rsu_chip route 3 with rsu_fe route 3, written by ``make views-only``
-into ``build/views/reports/``. Arrivals are the late rising arrival at each clock pin, counted from
-the clock pad with extracted parasitics at the corner's scale. The domain table times both levels
-flat (``clock_tree_MODE_CORNER.rpt``), every register and SRAM clock pin of the four front ends
-included. The specification allows 0.6 ns of skew and 3.5 ns of insertion in each domain.
+The figures below come from the release run's final databases, rsu_chip route 7 with rsu_fe route 5
+as one ``make signoff`` built them at commit ecfb5b2, and were written by ``make views`` into
+``build/views/reports/``. Arrivals are the late rising arrival at each clock pin, counted from the
+clock pad with extracted parasitics at the corner's scale. The domain table times both levels flat
+(``clock_tree_MODE_CORNER.rpt``), every register and SRAM clock pin of the four front ends included.
+The flat reports list 1,161 drivers without parasitics. They are the input ports, the output pads'
+bond pad pins, unused SRAM data outputs, the tree builder's dummy loads and one buffer on a clock net
+(``wire13273``) whose output drives nothing, so no wire is left out.
 
 .. list-table::
    :header-rows: 1
@@ -383,51 +386,61 @@ included. The specification allows 0.6 ns of skew and 3.5 ns of insertion in eac
    * - ``adc_clk``
      - ``func``
      - 5,507
-     - 2.884 to 4.106
-     - 1.222
-     - 1.274 to 1.830
-     - 0.555
+     - 2.881 to 3.644
+     - 0.763
+     - 1.255 to 1.551
+     - 0.296
    * - ``core_clk``
      - ``func``
      - 4,600
-     - 3.399 to 4.753
-     - 1.354
-     - 1.478 to 2.078
-     - 0.600
+     - 2.775 to 4.012
+     - 1.237
+     - 1.229 to 1.701
+     - 0.471
    * - ``host_clk``
      - ``func``
      - 239
-     - 3.384 to 3.739
-     - 0.354
-     - 1.445 to 1.576
+     - 2.969 to 3.212
+     - 0.243
+     - 1.283 to 1.413
      - 0.131
    * - ``scan_clk``
      - ``shift``
      - 10,346
-     - 3.324 to 4.753
-     - 1.430
-     - 1.420 to 2.078
-     - 0.658
+     - 2.775 to 4.012
+     - 1.237
+     - 1.229 to 1.701
+     - 0.471
+
+The specification (Clock structure and targets) allows 3.5 ns of insertion and 0.6 ns of skew in
+each domain at the slow and fast corners, SRAM clock pins included. On rsu_chip route 7, ``adc_clk``
+and ``core_clk`` miss both targets at the slow corner, and so does ``scan_clk`` in ``shift``, whose
+earliest and latest sinks are those of ``core_clk``. ``host_clk`` meets both, and every domain meets
+both at the fast corner.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
+
+The arrivals below come from the same flat timing. The ``core_clk`` pins of the ``u_fe0`` and
+``u_fe1`` snapshot SRAMs are the latest, and they are the only SRAM clock pins beyond 3.5 ns at the
+slow corner.
 
 ==================================  ============  ==========  ==========  ===========  ===========
 pin                                 clock in      func slow,  func fast,  shift slow,  shift fast,
                                     ``func``      ns          ns          ns           ns
 ==================================  ============  ==========  ==========  ===========  ===========
-``u_fe0/u_snap_ram.u_macro/A_CLK``  ``adc_clk``   3.600       1.587       4.040        1.733
-``u_fe1/u_snap_ram.u_macro/A_CLK``  ``adc_clk``   3.519       1.540       3.959        1.686
-``u_fe2/u_snap_ram.u_macro/A_CLK``  ``adc_clk``   3.434       1.485       3.874        1.631
-``u_fe3/u_snap_ram.u_macro/A_CLK``  ``adc_clk``   3.460       1.494       3.900        1.640
-``u_fe0/u_snap_ram.u_macro/B_CLK``  ``core_clk``  3.977       1.671       3.977        1.671
-``u_fe1/u_snap_ram.u_macro/B_CLK``  ``core_clk``  4.003       1.685       4.003        1.685
-``u_fe2/u_snap_ram.u_macro/B_CLK``  ``core_clk``  4.036       1.681       4.036        1.681
-``u_fe3/u_snap_ram.u_macro/B_CLK``  ``core_clk``  4.038       1.680       4.038        1.680
-``u_table_key.u_macro/A_CLK``       ``core_clk``  3.836       1.576       3.836        1.576
-``u_table_data.u_macro/A_CLK``      ``core_clk``  3.825       1.579       3.825        1.579
-``u_frame_q.u_macro/A_CLK``         ``core_clk``  3.747       1.552       3.747        1.552
-``u_frame_q.u_macro/B_CLK``         ``host_clk``  3.580       1.491       4.037        1.650
+``u_fe0/u_snap_ram.u_macro/A_CLK``  ``adc_clk``   3.108       1.333       3.285        1.407
+``u_fe1/u_snap_ram.u_macro/A_CLK``  ``adc_clk``   3.168       1.363       3.345        1.437
+``u_fe2/u_snap_ram.u_macro/A_CLK``  ``adc_clk``   3.021       1.278       3.197        1.352
+``u_fe3/u_snap_ram.u_macro/A_CLK``  ``adc_clk``   3.057       1.295       3.233        1.368
+``u_fe0/u_snap_ram.u_macro/B_CLK``  ``core_clk``  3.627       1.551       3.627        1.551
+``u_fe1/u_snap_ram.u_macro/B_CLK``  ``core_clk``  3.618       1.544       3.618        1.544
+``u_fe2/u_snap_ram.u_macro/B_CLK``  ``core_clk``  3.408       1.443       3.408        1.443
+``u_fe3/u_snap_ram.u_macro/B_CLK``  ``core_clk``  3.363       1.421       3.363        1.421
+``u_table_key.u_macro/A_CLK``       ``core_clk``  3.120       1.314       3.120        1.314
+``u_table_data.u_macro/A_CLK``      ``core_clk``  3.163       1.328       3.163        1.328
+``u_frame_q.u_macro/A_CLK``         ``core_clk``  3.161       1.328       3.161        1.328
+``u_frame_q.u_macro/B_CLK``         ``host_clk``  3.057       1.283       3.240        1.360
 ==================================  ============  ==========  ==========  ===========  ===========
 
 Front-end clock pins
@@ -436,45 +449,47 @@ Front-end clock pins
 The arrival at each ``rsu_fe`` clock pin comes from the chip's final database with its parasitics,
 and the block's registers follow it by the latency range of the block's timing view
 (``clock_pins_MODE_CORNER.rpt``). These register ranges rest on the abstract and are estimates. The
-flat figures above are the measured ones, and at the slow corner they run up to 0.15 ns later
-(``u_fe0`` registers on ``adc_clk`` at 4.106 ns against 3.958 ns).
+flat figures above are the measured ones. On rsu_chip route 7 they run up to 0.15 ns later at the
+slow corner (0.154 ns for the ``u_fe1`` registers on ``adc_clk`` and 0.148 ns for the ``u_fe0``
+registers on ``core_clk``) and up to 0.04 ns later at the fast corner. The estimate therefore puts
+the slow-corner skew of ``adc_clk`` at 0.594 ns, inside the target, where the flat figure misses it.
 
 ==================  ========  ==============  ========  ==============
 pin (``func``)      slow, ns  registers, ns   fast, ns  registers, ns
 ==================  ========  ==============  ========  ==============
-``u_fe0/adc_clk``   1.796     3.463 to 3.958  0.801     1.556 to 1.781
-``u_fe1/adc_clk``   1.714     3.382 to 3.877  0.754     1.509 to 1.733
-``u_fe2/adc_clk``   1.628     3.295 to 3.790  0.698     1.453 to 1.677
-``u_fe3/adc_clk``   1.656     3.323 to 3.818  0.709     1.463 to 1.688
-``u_fe0/core_clk``  2.090     3.855 to 4.149  0.878     1.635 to 1.763
-``u_fe1/core_clk``  2.116     3.881 to 4.175  0.892     1.649 to 1.776
-``u_fe2/core_clk``  2.150     3.915 to 4.210  0.888     1.645 to 1.773
-``u_fe3/core_clk``  2.152     3.917 to 4.212  0.888     1.645 to 1.772
+``u_fe0/adc_clk``   1.644     2.983 to 3.430  0.714     1.312 to 1.493
+``u_fe1/adc_clk``   1.704     3.043 to 3.490  0.745     1.343 to 1.524
+``u_fe2/adc_clk``   1.557     2.896 to 3.343  0.661     1.258 to 1.440
+``u_fe3/adc_clk``   1.593     2.932 to 3.379  0.677     1.275 to 1.456
+``u_fe0/core_clk``  1.960     3.503 to 3.864  0.857     1.521 to 1.665
+``u_fe1/core_clk``  1.950     3.494 to 3.855  0.851     1.515 to 1.659
+``u_fe2/core_clk``  1.740     3.283 to 3.644  0.749     1.414 to 1.557
+``u_fe3/core_clk``  1.696     3.239 to 3.600  0.727     1.392 to 1.535
 ==================  ========  ==============  ========  ==============
 
 In ``shift`` the ``core_clk`` pins see the same arrivals as in ``func``, and each ``adc_clk`` pin
-takes the scan clock through the test multiplexer, 0.44 ns later than its ``func`` arrival at the
-slow corner and 0.15 ns later at the fast one.
+takes the scan clock through the test multiplexer, 0.18 ns later than its ``func`` arrival at the
+slow corner and 0.07 ns later at the fast one.
 
 Power
 -----
 
 Idle and full-load standard-cell power come from ``flow/checks/idle_power.py`` on the final netlists
-of rsu_chip route 5 and rsu_fe route 4, with the sign-off's parasitics at the typical corner. The
-activity is the sustained workload's, simulated at gate level over the windows that the
-specification's clock gating section defines: one burst period (burst 1, 320.3 us) for full load and
-the 40 us after the window closes for idle. Idle is 13.64% of full load, within the specification's
-15%. Route 3's netlists gave 16.26% (idle 7.750 mW, full load 47.668 mW); route 5's trees raised the
-full-load clock-tree power as much as they lowered the idle figure.
+of rsu_chip route 7 and rsu_fe route 5 (the release run), with the sign-off's parasitics at the
+typical corner. The activity is the sustained workload's, simulated at gate level over the windows
+that the specification's clock gating section defines: one burst period (burst 1, 320.3 us) for full
+load and the 40 us after the window closes for idle. Idle is 11.89% of full load, within the
+specification's 15%. Route 5 gave 13.64% (idle 7.380 mW, full load 54.117 mW) and route 3 16.26%.
+Route 7's trees, with fewer and smaller group buffers, lowered both windows' clock-tree power.
 
 ===================================  ===================  ===================
-figure (rsu_chip route 5)            idle                 full load
+figure (rsu_chip route 7)            idle                 full load
 ===================================  ===================  ===================
-standard cells                       7.380 mW             54.117 mW
-internal, switching, leakage         5.470, 1.886, 0.024  38.038, 16.055, 0.024
-clock-tree cells                     6.200 mW (84.0%)     32.642 mW (60.3%)
+standard cells                       6.032 mW             50.727 mW
+internal, switching, leakage         4.357, 1.653, 0.023  34.871, 15.833, 0.023
+clock-tree cells                     4.866 mW (80.7%)     29.283 mW (57.7%)
 SRAMs, outside the figure            0.804 mW             17.107 mW
-pads, outside the figure             6.295 mW             6.321 mW
+pads, outside the figure             6.284 mW             6.309 mW
 ``dp_clk``, ``ctl_clk``              stopped              118.0, 105.0 MHz
 front-end gated adc tree             stopped              32.77 MHz
 ===================================  ===================  ===================
@@ -482,12 +497,12 @@ front-end gated adc tree             stopped              32.77 MHz
 The pad clocks run at 118.0, 32.77 and 50.0 MHz in both windows. Main nets, in toggles per bit and
 microsecond (idle, load): ``adc0_data`` 16.2 and 16.3, ``u_fe0/mix_i`` 0 and 16.4, ``sample_data``
 0.02 and 8.9, ``u_array.rotated_re`` 0.01 and 8.1, ``combined_re`` 0.01 and 1.9, ``queue_wr_data`` 0
-and 0.02. On route 3 the idle clock-tree power sat mainly in the top's group buffers on the ungated branches
-(2.1 mW), the ungated core register tree (1.5 mW) and the front ends' delay buffers on their
-ungated adc path (1.0 mW), which rsu_fe route 4's trees no longer have; route 5's breakdown by cell
-was not made. The simulation has no
-delays, so glitch power is not counted, and Verilator's activity files count one transition on every
-net that is high when recording starts (0.04 points of the ratio, not corrected).
+and 0.02. On route 3 the idle clock-tree power sat mainly in the top's group buffers on the ungated
+branches (2.1 mW), the ungated core register tree (1.5 mW) and the front ends' delay buffers on their
+ungated adc path (1.0 mW), which rsu_fe route 4's trees no longer have. No breakdown by cell was made
+for route 5 or route 7. The simulation has no delays, so glitch power is not counted, and
+Verilator's activity files count one transition on every net that is high when recording starts
+(0.04 points of the ratio, not corrected).
 
 
 Running the checks
@@ -549,32 +564,35 @@ Known misses
 ``signoff/pending`` holds every open item with its figure, and the runs that it names have their
 records. In short:
 
-- The top on the frozen die has GDS and a full sign-off in both modes (rsu_chip route 5): DRC with
-  every coverage window, LVS, antenna, IR, gatesim and equivalence pass, and hold passes in both
-  modes. Two setup endpoints (-0.0998 ns, ``u_snap_seq.state[1]`` to ``read_count[7]``), the SRAM
-  input ``u_table_data`` ``A_DIN[45]`` (0.647 ns slew against 0.595 ns), eight pins over 300 fF, one
-  lockup latch over the typical clock slew (171.6 ps) and one crossing stay open (run record rsu_chip
-  route 5).
+- The top on the frozen die has GDS and a full sign-off in both modes (rsu_chip route 7, the release
+  run): DRC with every coverage window, LVS, antenna, IR, gatesim, equivalence, crossings and the
+  clock checks pass, and hold passes in both modes. Three setup endpoints (-0.0757 ns,
+  ``u_array.u_rotate.b_held[4]`` to ``product[29]``), three data inputs of ``u_table_data`` over the
+  SRAM's slew limit (``A_DIN[31]`` at 0.84 ns against 0.595 ns) and seven long-wire buffers over
+  300 fF stay open (run record rsu_chip route 7). A third ECO round reached -0.054 ns in a trial.
 - Crossings: route 5's stitch ended a scan segment on the adc reset synchronizer's first stage,
-  whose data is a constant and whose crossing is its reset. The stitch now also takes a flip-flop
-  reset from the reset pad as a first stage (rsu_chip route 6, not yet signed off). Route 4 passed.
+  whose data is a constant and whose crossing is its reset. The stitch takes a flip-flop reset from
+  the reset pad as a first stage since, and route 7 passes.
+- One buffer on a clock net, ``wire13273``, drives nothing on route 7. It costs area and clock power
+  only, and was found in the flat reports' list of drivers without parasitics.
 - Setup on route 3 missed by 0.146 ns at the enable of a fine gate, ``_64974_``, whose launch
   register sat behind 1.1 ns of balancing buffers; route 5's tree stage puts a fine gate's balancing
   ahead of its clock pin, and its misses lie elsewhere.
 - The ECO, which had stopped with DRT-1231 on an SRAM address pin, routes on gcell rows shifted by
   half a row, because the global router's row line ran through every ``u_frame_q`` pin 10 nm below
   its only access point. The main route has the same exposure and has not stopped so far.
-- Clock insertion and skew, flat at the slow corner on route 5: insertion core_clk 4.519 ns, adc_clk
-  4.079 ns, host_clk 3.655 ns; skew 1.260, 0.897 and 0.297 ns. At the fast corner both modes pass. The
-  second attempt (rsu_chip route 6) builds the top's trees from regional roots with the fine gates on
-  chains of their own; its tree stage reads core_clk 3.06 to 4.05 ns against route 5's 3.77 to 4.86,
-  and its routed figures are not in yet. The south row's core clock pins, about 2.1 mm of chain from
-  the root, then set the latest registers.
-- Idle power: 13.64% of full load on route 5's final netlists, within 15%; route 3 missed at 16.26% (Power).
-- Metal coverage: rsu_fe carries its own fill, and route 5's sign-off DRC passes every rule with
+- Clock insertion and skew, flat at the slow corner on route 7: insertion core_clk 4.012 ns, adc_clk
+  3.644 ns, host_clk 3.212 ns; skew 1.237, 0.763 and 0.243 ns (route 5: 4.519, 4.079 and 3.655 ns).
+  At the fast corner both modes pass. Five attempts are recorded. The front ends' own trees span
+  0.36 ns of core_clk and 0.45 ns of adc_clk latency, the top's regional trees spread its core
+  registers over about 0.7 ns, and a front end's core clock pin is reached after about 1.1 ns of pad,
+  root gate and tap and 0.7 to 1.0 ns of chain (Clock insertion and skew above).
+- Idle power: 11.89% of full load on route 7's final netlists, within 15% (13.64% on route 5); route 3
+  missed at 16.26% (Power).
+- Metal coverage: rsu_fe carries its own fill, and route 7's sign-off DRC passes every rule with
   its 800 um windows. The block alone stays under the global Metal2 and Metal3 minimum of 35% (31.0%
   and 34.2% on route 3's layout), which the top's global figure covers.
-- Utilization: 54.64% flat on route 5 (53.90% on route 4, 53.88% on route 3), which does not round
+- Utilization: 54.22% flat on route 7 (54.64% on route 5, 53.90% on route 4), which does not round
   to the specification's 53%.
 - The cell count. At ``FIR_TAPS`` = 12 the chip synthesizes to 71,057 logic cells against the
   requirement's 32,000, which the design review records as a miss.

@@ -197,3 +197,14 @@ core_clk 2.427 to 3.638 ns, host_clk 2.762 to 3.096 ns; ``shift``: 2.427 to 3.63
 on the same basis the latest sinks come 0.05 ns earlier and the host spread narrows, but the core
 spread stays at 1.2 ns: the balancing on placement estimates, not the layer, sets the skew. The
 trial was not routed further.
+
+Correction
+----------
+
+The figures above "with the global route's parasitics", for route 6 and for t1, were read from the
+global route stage's database with its guide file loaded by ``read_guides``. That reading
+understates the clock wires: on the fourth attempt's database it gave core_clk 2.443 to 3.600 ns,
+where the global route stage reported 2.958 to 3.764 ns on its own routes (rsu_chip route 7's
+record). The wide spread and the conclusion drawn from it, that the balancing basis sets the skew,
+do not stand. Route 6's run did not complete: its build folder, with the ECO's shift round
+unfinished, was lost with the machine. Its flow was run again as rsu_chip route 7, which repeats its figures up to that point.

@@ -177,3 +177,43 @@ specification's uncertainty; hold before the clock tree is shown for reference o
      - not run
      - see record
      - ``rsu_chip_route_6.rst``
+   * - fe route 5
+     - rsu_fe
+     - release run: GDS with its fill, SIGNOFF PASS, also with ``--release``
+     - +0.319
+     - 0.00
+     - +0.080
+     - 0
+     - 0
+     - 208,387
+     - ``rsu_chip_route_7.rst``
+   * - chip route 7
+     - rsu_chip
+     - release run: GDS, full sign-off, SIGNOFF FAIL (25 checks pass)
+     - -0.0757
+     - -0.212
+     - +0.035
+     - 0
+     - clean (coverage windows pass)
+     - 729,265
+     - ``rsu_chip_route_7.rst``
+   * - chip t2, t3
+     - rsu_chip
+     - global route (trials of the fourth and fifth insertion attempts)
+     - -0.714 (t2, global route, after repair)
+     - -8.728
+     - -0.036 (t2, global route)
+     - 0
+     - not run
+     - see record
+     - ``rsu_chip_route_7.rst``
+   * - chip t4, t6
+     - rsu_chip
+     - ECO rounds on route 7's layout (trials)
+     - -0.054 (t4), -0.056 (t6), own extraction
+     - -0.101, -0.056
+     - +0.051 (t4), +0.050 (t6), fast
+     - 0
+     - not run
+     - see record
+     - ``rsu_chip_route_7.rst``
