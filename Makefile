@@ -63,10 +63,14 @@ reset-x:
 ci: model reset-x bench fe-place fe-place-check fe-check fe-early ci-early-chip
 
 # the whole sign-off: both levels to GDS, the command at each level, then the own checks
+# Every step runs even when one before it fails, so that a failing sign-off
+# still leaves the own checks' figures; the target fails if any step did.
 signoff: fe-fill fe-views chip-gds views
-	signoff run signoff/rsu_fe.toml -j 8
-	signoff run signoff/rsu_chip.toml -j 8
-	tests/scan_shift/run.sh rsu_fe
-	tests/scan_shift/run.sh rsu_chip
-	tests/reset_x/run.sh
-	$(MAKE) -k own-checks
+	@status=0; \
+	signoff run signoff/rsu_fe.toml -j 8 || status=1; \
+	signoff run signoff/rsu_chip.toml -j 8 || status=1; \
+	tests/scan_shift/run.sh rsu_fe || status=1; \
+	tests/scan_shift/run.sh rsu_chip || status=1; \
+	tests/reset_x/run.sh || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
