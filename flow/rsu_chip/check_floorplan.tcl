@@ -121,8 +121,12 @@ proc macro {pattern} {
 }
 set separator {[./]}
 set placed {}
+set south {MY R0}
+if {[info exists ::env(CHIP_FE_SOUTH_FLIP)] && $::env(CHIP_FE_SOUTH_FLIP) eq "1"} {
+  set south {R180 MX}
+}
 foreach {name pattern orientation} [list \
-  u_fe0 u_fe0 MY u_fe1 u_fe1 R0 u_fe2 u_fe2 MY u_fe3 u_fe3 R0 \
+  u_fe0 u_fe0 [lindex $south 0] u_fe1 u_fe1 [lindex $south 1] u_fe2 u_fe2 MY u_fe3 u_fe3 R0 \
   u_table_key "u_table_key${separator}u_macro" R0 u_table_data "u_table_data${separator}u_macro" MX \
   u_frame_q "u_frame_q${separator}u_macro" R0] {
   set inst [macro $pattern]

@@ -67,8 +67,15 @@ set fe_channel 100.0
 set fe_row_gap 60.0
 set fe_east_x [expr {$::core_left + $fe_width + $fe_channel}]
 set fe_north_y [expr {$::core_bottom + $fe_height + $fe_row_gap}]
-place_fixed $fe(1) $::core_left $::core_bottom R0
-place_fixed $fe(0) $fe_east_x $::core_bottom MY
+# Trial of the fourth insertion attempt: with CHIP_FE_SOUTH_FLIP set to 1
+# the south row is mirrored about its horizontal axis, which brings its
+# clock pins from the bottom of the channel to the middle of the 2 x 2 group.
+set south {R0 MY}
+if {[info exists ::env(CHIP_FE_SOUTH_FLIP)] && $::env(CHIP_FE_SOUTH_FLIP) eq "1"} {
+  set south {MX R180}
+}
+place_fixed $fe(1) $::core_left $::core_bottom [lindex $south 0]
+place_fixed $fe(0) $fe_east_x $::core_bottom [lindex $south 1]
 place_fixed $fe(3) $::core_left $fe_north_y R0
 place_fixed $fe(2) $fe_east_x $fe_north_y MY
 
