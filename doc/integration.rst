@@ -607,10 +607,15 @@ records. In short:
   in ``run || clear`` survives because the interface holds ``fe_clear`` only while ``fe_run`` is
   high.
 - The model's case generator takes its first consumed sample and decimation phase from the interface
-  document's window-start latency; two figures stay fitted to the RTL's behaviour in the bench, the
-  search's restart two samples after a frame and a third sample when the table update probed six
-  entries or more (``BENCH_RESTART``, ``BENCH_SLOW_PROBES``), since the document gives no latency that
-  they follow from. The bench itself derives its alignment from the document's latencies.
+  specification's window-start latency, and the search's restart after each frame from its search
+  restart latency. The bench itself derives its alignment from the same latencies. One frame of the
+  ``collide`` case (the fifth burst) restarts the search at the edge where the third sample after it
+  may show, so the samples skipped depend on the phase of the core clock against the ADC clock, which
+  follows from the host-link exchanges before playback. The generator takes the RTL's count at the
+  bench's core period, so the ``table`` test's expected values for ``collide`` are known to hold only
+  at 8.474 ns. A probe of the table test at other core periods found it failing at 8.465, 8.470,
+  8.472 and 8.475 to 8.480 ns. This stays open until the bench starts playback at a fixed ADC edge
+  after reset or ``collide`` holds no tied frame.
 - The acquisition path (40 of 48 cycles) and the time to pass 2 were measured in a simulation of the
   datapath RTL that has no run record. The chip bench checks the core-side part through the RTL
   assertion in every run.

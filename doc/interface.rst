@@ -502,6 +502,17 @@ step counts are given in parentheses.
      - ``snap_wcount_gray`` changes, the first core edge after it being c
      - The decoded write count in ``snap_seq`` shows the sample at c + 2. The search reads it from
        there, and the specification's acquisition budget counts on from this point.
+   * - search restart
+     - the decoded write count of element 0 first shows a frame's last sample s at core edge x
+     - The search restarts at edge r, and the read count takes the decoded write count from before
+       that edge. r is x + 67 + 4p for a CRC-good frame whose table update reads p entries (read and
+       combine 26, demodulator 28, report end 2, accept 1, read, wait, take and check 4 per probe,
+       header state 1, header words 6, commit 1, done 1, restart 1) and x + 65 for a CRC-error frame.
+       Both are 2 edges later when the payload length is not a multiple of 4, for the last partial
+       word. A CRC-good frame whose report is dropped for a full queue restarts 6 edges earlier.
+   * - restart after an abort
+     - the last trellis step of an aborted frame at core edge t
+     - The search restarts at t + 40.
    * - command receive
      - the last nibble of a packet is sampled at host edge E
      - The command toggle of ``host_rx`` changes at E + 2.
@@ -551,6 +562,11 @@ puts the first byte of its reply on the link for the host to sample at edge E + 
 depending on the phase of the core clock. A frame report follows the same path from its commit.
 A ``LOAD_COEF`` writes the shadow banks at ADC edge a + 5 of the front-end request row while the
 front ends run, and at a + 9 when it has to start them.
+
+After a frame the search skips the samples that show in the decoded write count by edge r - 1. A
+sample is written every eight ADC cycles (28.81 core cycles), so by the write count crossing sample
+s + k shows at x + 28 or 29, x + 57 or 58 and x + 86 or 87 for k = 1, 2 and 3, and at r - 1 = x + 86
+the number skipped depends on the phase of the core clock against the ADC clock.
 
 rsu_fe ports
 ------------

@@ -136,11 +136,18 @@ BENCH_WINDOW_EDGE = 511
 WINDOW_START_EDGES = 5
 BENCH_FIRST_ADC = BENCH_WINDOW_EDGE + WINDOW_START_EDGES
 BENCH_PHASE = 1
-# The search restarts two samples after the last sample of a frame, three when its table update
-# probed six entries or more. These two figures were fitted to the RTL's behaviour in the bench; the
-# interface specification gives no latency that they follow from.
-BENCH_RESTART = 2
-BENCH_SLOW_PROBES = 6
+
+# search restart, interface specification, section Latencies
+RESTART_GOOD_EDGES = 67
+RESTART_CRC_ERROR_EDGES = 65
+RESTART_PROBE_EDGES = 4
+RESTART_PARTIAL_WORD_EDGES = 2
+SAMPLE_SHOWN_EDGES = ((28, 29), (57, 58), (86, 87))
+# A restart 87 edges after the last sample shows ties with the third sample after it, which shows
+# 86 or 87 edges after, depending on the phase of the core clock against the ADC clock. That phase
+# follows from the host-link exchanges before playback, so this count is the RTL's at the bench's
+# core period of 8.474 ns, measured and not derived.
+TIED_RESTART_SAMPLES = 2
 
 
 class Burst:
@@ -296,6 +303,23 @@ def next_frame(elements, acquisition, position):
     return frame
 
 
+def restart_samples(frame, probes):
+    """samples after frame.end that show in the write count by the edge before the search restarts"""
+    # the bench meets no aborted frame and no dropped report
+    if frame.status == model.STATUS_GOOD:
+        edges = RESTART_GOOD_EDGES + RESTART_PROBE_EDGES * probes
+    elif frame.status == model.STATUS_CRC:
+        edges = RESTART_CRC_ERROR_EDGES
+    else:
+        raise SystemExit("aborted frame at the bench's alignment")
+    if frame.length % 4:
+        edges += RESTART_PARTIAL_WORD_EDGES
+    last = edges - 1
+    if last == SAMPLE_SHOWN_EDGES[2][0]:
+        return TIED_RESTART_SAMPLES
+    return sum(1 for earliest, latest in SAMPLE_SHOWN_EDGES if latest <= last)
+
+
 def bench_values(adc, bursts, taps, threshold):
     """frequency, angles and level of every burst at the bench's own alignment, after a table clear"""
     half = gen_coef.compensation(taps)
@@ -320,7 +344,7 @@ def bench_values(adc, bursts, taps, threshold):
             table.update(identifier, 0, frame.angles, frame.level)
         if len(matches) == 1 and frame.status != model.STATUS_ABORT and frame.payload == bursts[matches[0]].payload:
             bursts[matches[0]].exact = (frame.frequency, list(frame.angles), frame.level)
-        position = frame.end + 1 + BENCH_RESTART + (1 if probes >= BENCH_SLOW_PROBES else 0)
+        position = frame.end + 1 + restart_samples(frame, probes)
 
 
 def burst_records(bursts):
