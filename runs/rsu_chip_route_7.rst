@@ -79,6 +79,11 @@ checkout and build folder. The recipe was changed afterwards to run every step a
 rsu_fe SIGNOFF PASS (30 checks); rsu_chip SIGNOFF FAIL with the same 25 passing checks and the same
 items, since the release bars leave nothing open.
 
+With the two stale rows removed, ``signoff run --only crossings,clocks,slack,electrical,routing,record``
+on the same databases passes crossings and clocks and leaves slack, electrical, routing and record
+open (SIGNOFF PARTIAL). Every other check passed in the full run, so a full run with the present
+pending list would read SIGNOFF OPEN, not PASS; it was not run.
+
 Scan shift flushed the four chains of the chip (10,318 flip-flops) and the block's chain (1,401) on
 the final netlists, and the reset simulation passed.
 
