@@ -608,14 +608,11 @@ records. In short:
   high.
 - The model's case generator takes its first consumed sample and decimation phase from the interface
   specification's window-start latency, and the search's restart after each frame from its search
-  restart latency. The bench itself derives its alignment from the same latencies. One frame of the
-  ``collide`` case (the fifth burst) restarts the search at the edge where the third sample after it
-  may show, so the samples skipped depend on the phase of the core clock against the ADC clock, which
-  follows from the host-link exchanges before playback. The generator takes the RTL's count at the
-  bench's core period, so the ``table`` test's expected values for ``collide`` are known to hold only
-  at 8.474 ns. A probe of the table test at other core periods found it failing at 8.465, 8.470,
-  8.472 and 8.475 to 8.480 ns. This stays open until the bench starts playback at a fixed ADC edge
-  after reset or ``collide`` holds no tied frame.
+  restart latency. The bench derives its alignment from the same latencies. The generator rejects a
+  case in which a restart falls on an edge where a later sample may or may not show, so the bench's
+  exact values do not depend on the phase of the core clock against the ADC clock. Every chip test
+  passed in a probe at core periods from 8.465 to 8.480 ns on the current cases (Test cases, section
+  Tolerances, lists the periods).
 - The acquisition path (40 of 48 cycles) and the time to pass 2 were measured in a simulation of the
   datapath RTL that has no run record. The chip bench checks the core-side part through the RTL
   assertion in every run.

@@ -143,11 +143,6 @@ RESTART_CRC_ERROR_EDGES = 65
 RESTART_PROBE_EDGES = 4
 RESTART_PARTIAL_WORD_EDGES = 2
 SAMPLE_SHOWN_EDGES = ((28, 29), (57, 58), (86, 87))
-# A restart 87 edges after the last sample shows ties with the third sample after it, which shows
-# 86 or 87 edges after, depending on the phase of the core clock against the ADC clock. That phase
-# follows from the host-link exchanges before playback, so this count is the RTL's at the bench's
-# core period of 8.474 ns, measured and not derived.
-TIED_RESTART_SAMPLES = 2
 
 
 class Burst:
@@ -304,7 +299,8 @@ def next_frame(elements, acquisition, position):
 
 
 def restart_samples(frame, probes):
-    """samples after frame.end that show in the write count by the edge before the search restarts"""
+    """samples after frame.end that show in the write count by the edge before the search restarts,
+    or None when that edge is one at which a sample may show or not"""
     # the bench meets no aborted frame and no dropped report
     if frame.status == model.STATUS_GOOD:
         edges = RESTART_GOOD_EDGES + RESTART_PROBE_EDGES * probes
@@ -315,12 +311,15 @@ def restart_samples(frame, probes):
     if frame.length % 4:
         edges += RESTART_PARTIAL_WORD_EDGES
     last = edges - 1
-    if last == SAMPLE_SHOWN_EDGES[2][0]:
-        return TIED_RESTART_SAMPLES
+
+    # The edge at which a sample shows moves by one with the phase of the core clock against the
+    # ADC clock, which the bench does not fix. A restart on such an edge has no single count.
+    if any(earliest <= last < latest for earliest, latest in SAMPLE_SHOWN_EDGES):
+        return None
     return sum(1 for earliest, latest in SAMPLE_SHOWN_EDGES if latest <= last)
 
 
-def bench_values(adc, bursts, taps, threshold):
+def bench_values(name, adc, bursts, taps, threshold):
     """frequency, angles and level of every burst at the bench's own alignment, after a table clear"""
     half = gen_coef.compensation(taps)
     invalid = 5 + taps
@@ -344,7 +343,13 @@ def bench_values(adc, bursts, taps, threshold):
             table.update(identifier, 0, frame.angles, frame.level)
         if len(matches) == 1 and frame.status != model.STATUS_ABORT and frame.payload == bursts[matches[0]].payload:
             bursts[matches[0]].exact = (frame.frequency, list(frame.angles), frame.level)
-        position = frame.end + 1 + restart_samples(frame, probes)
+        skipped = restart_samples(frame, probes)
+        if skipped is None:
+            burst = f"burst {matches[0]}" if len(matches) == 1 else f"the frame at ADC {start_adc}"
+            raise SystemExit(f"{name}: {burst} (L = {frame.length}, {probes} probes) restarts the search on a "
+                             f"core edge at which a later sample may or may not show in the write count, so the "
+                             f"exact values of the bursts after it would depend on the core clock phase")
+        position = frame.end + 1 + skipped
 
 
 def burst_records(bursts):
@@ -435,9 +440,12 @@ def scenario_collide(generator):
         if identifier not in identifiers and model.table_hash(identifier) == target:
             identifiers.append(identifier)
     identifiers.append(identifiers[2])
+
+    # The fifth burst is 7 bytes long, because at 8 bytes its search restart after five probes
+    # falls on an edge at which a write count change may or may not show.
+    lengths = (4, 5, 6, 7, 7, 4, 5, 6, 7, 8)
     bursts = []
-    for number, identifier in enumerate(identifiers):
-        length = 4 + number % 5
+    for length, identifier in zip(lengths, identifiers):
         bursts.append(Burst(random_payload(generator, length, identifier), generator.uniform(-100e3, 100e3),
                             array_angles(generator, generator.uniform(-60, 60)), 16.0))
     return bursts, [2048] * len(bursts), model.DEFAULT_THRESHOLD
@@ -461,7 +469,7 @@ def chip_cases(folder, taps):
         length = place(bursts, gaps)
         adc = synthesize(bursts, length, seed, same=(name == "tone"))
         spreads = analyze(name, adc, bursts, taps, threshold)
-        bench_values(adc, bursts, taps, threshold)
+        bench_values(name, adc, bursts, taps, threshold)
         words = (adc[3] & 0x3FF) << 30 | (adc[2] & 0x3FF) << 20 | (adc[1] & 0x3FF) << 10 | (adc[0] & 0x3FF)
         write_hex(folder / f"chip_{name}_adc.hex", words, 10)
         write_hex(folder / f"chip_{name}_bursts.hex", burst_records(bursts), 8)
