@@ -300,6 +300,34 @@ detailed_placement
 estimate_parasitics -placement
 utl::info FLW 957 "$split_nets tree nets split, $split_buffers group buffers."
 
+# tree buffer sizes
+# The tree builder characterizes one buffer, the strongest, and puts it at
+# every level. On rsu_chip route 7, 1,088 of its 1,221 buffers drove under
+# 60 fF with sign-off parasitics, and the top's trees held about 100,000 um2
+# of cells, which kept the flat utilization over its target. Each tree and
+# group buffer is therefore sized to its load: under 50 fF the fourth size,
+# under 100 fF the eighth, as for the register groups above.
+set scene [sta::find_scene slow]
+set resized {}
+foreach cell [get_cells {clkbuf_* clock_split_*}] {
+  if {[get_property $cell ref_name] ne "sg13g2_buf_16"} {
+    continue
+  }
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  set load [sta::capacitance_sta_ui [$net capacitance $scene max]]
+  if {$load < 0.05} {
+    lappend resized [get_full_name $cell] sg13g2_buf_4
+  } elseif {$load < 0.1} {
+    lappend resized [get_full_name $cell] sg13g2_buf_8
+  }
+}
+foreach {name master} $resized {
+  replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $master
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 958 "[expr {[llength $resized] / 2}] tree buffers sized to their loads."
+
 # functional domain of each register, before the test multiplexers turn
 set ::test_selects [get_pins -of_objects [get_cells -hierarchical *clock_mux*] -filter "name == S"]
 set ::register_domain [dict create]

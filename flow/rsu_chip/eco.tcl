@@ -7,8 +7,7 @@
 # clocks take as crossings and the scan clock times as one domain.
 # CHIP_ECO_FROM and CHIP_ECO_SDC name the round's database and constraints,
 # CHIP_ECO_MODE is func or shift.
-# Only new and resized cells move, and only nets whose pins changed are routed
-# again.
+# Only nets whose pins changed or moved are routed again.
 source $::env(CHIP_FLOW)/load_corners.tcl
 read_db $::env(CHIP_RESULTS)/$::env(CHIP_ECO_FROM)
 read_sdc $::env(CHIP_ECO_SDC)
@@ -114,43 +113,176 @@ foreach net [$block getNets] {
 }
 
 # loads and hold
+# The extracted parasitics stay on every net that repair leaves alone, and a
+# net that it changes gets a placement estimate. Without an estimator such a
+# net has none (EST-0027), so route 7's functional round met +0.128 ns on its
+# own figures and missed by 0.076 ns once routed. Global-route estimates
+# read 0.6 ns worse than extraction on the routed database and stopped
+# repair with RSZ-0074.
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 remove_fillers
 global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(CHIP_SPEF)]_$corner.spef
+}
+
 if {$::env(CHIP_ECO_MODE) eq "func"} {
+  # useful skew at tight capture registers
+  # A register whose setup slack is under the margin gets its clock pin behind
+  # one or two buffers, when its own launches and its data and reset checks
+  # keep 0.2 ns beyond the delay added. Scan inputs are left to hold repair.
+  # On route 7 the worst capture register was clocked 0.5 ns before its launch
+  # register in the next region and had 4.4 ns to spare on its own paths.
+  set skew_step 0.15
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100 \
+                  -endpoint_path_count 1 -slack_max 0.1] {
+    lappend ends [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
+  }
+  set late {}
+  foreach {name slack} $ends {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set cell [get_cells -of_objects $pin]
+    if {![string match */D $name] || ![string match sg13g2_*df* [get_property $cell ref_name]]} {
+      continue
+    }
+    set count [expr {$slack < -0.05 ? 2 : 1}]
+    set spare [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_max]
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      set hold [get_property $input slack_min]
+      if {[get_property $input name] ni {CLK SCD SCE} && [string is double -strict $hold]} {
+        set spare [expr {min($spare, $hold)}]
+      }
+    }
+    if {[string is double -strict $spare] && $spare >= $count * $skew_step + 0.2} {
+      set inst [sta::sta_to_db_inst $cell]
+      lappend late [list [get_full_name $cell] [$inst getLocation] $count $slack $spare]
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  foreach entry $late {
+    lassign $entry name location count slack spare
+    set x [expr {double([lindex $location 0]) / $dbu}]
+    set y [expr {double([lindex $location 1]) / $dbu}]
+    set pattern [string map {[ \\[ ] \\]} $name]
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pattern/CLK] \
+        -location [list $x $y] -buffer_name useful_skew_$index -net_name useful_skew_net_$index
+      incr index
+    }
+    puts [format "eco: %s clock behind %d buffers, setup slack %.3f ns, spare %.3f ns" $name $count $slack $spare]
+  }
+
   repair_design -cap_margin 15
   repair_timing -setup -setup_margin 0.1
 }
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+# Hold repair keeps 0.5 ns of setup slack on its own figures. In the functional
+# round on rsu_chip route 8's layout it put a delay cell on a register output
+# that fed an SRAM input and a clock gate's enable, leaving the enable +0.015 ns
+# by its estimates and -0.394 ns once routed, since the register's output net
+# carried 0.117 pF against the 0.085 pF estimated.
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.5
 # Hold buffers are weak cells. On route 1 they left nine SRAM data inputs at
 # up to 1.18 ns of slew, against the SRAMs' 0.595 ns limit, so slew and load
-# are repaired once more after them, with a margin, on global routes of
-# the nets that hold repair split. On rsu_chip route 3 the shift round
-# stopped here with RSZ-0074 (net _28481_: its route reached one of its two
-# pins), with and without routing those nets first; the repair then runs
-# on placement parasitics.
-global_route -end_incremental
-global_route -start_incremental
-if {[catch {repair_design -slew_margin 20 -cap_margin 15} message]} {
-  puts "eco: load repair on global routes stopped ($message); repaired on placement parasitics"
-  estimate_parasitics -placement
-  repair_design -slew_margin 20 -cap_margin 15
+# are repaired once more after them, with a margin. Hold repair leaves
+# repair_design on the global routes, where the shift round stopped with
+# RSZ-0074 on a net whose route reached one of its two pins, so the
+# estimates and the extracted parasitics are loaded again first.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(CHIP_SPEF)]_$corner.spef
 }
+repair_design -slew_margin 20 -cap_margin 15
 
-# new and resized cells to legal sites
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+# long routed nets
+# Repair judges a net that it changes by its Steiner tree, and some routed
+# nets carry twice the capacitance of that estimate (u_table_data A_DIN[31]:
+# 0.084 pF estimated, 0.201 pF extracted), so repair left them over their
+# slew or load limit. Each net that still breaks a limit on its extracted
+# parasitics gets a stronger driver, or a buffer halfway along it when it
+# carries 0.2 pF or more.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set report [sta::redirect_string_end]
+set scene [sta::find_scene slow]
+set long_nets [dict create]
+proc find_pin {name} {
+  set cell [get_cells -quiet [string map {[ \\[ ] \\]} [file dirname $name]]]
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    if {[get_full_name $pin] eq $name} {
+      return $pin
+    }
+  }
+  return ""
+}
+foreach line [split $report \n] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [find_pin $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || [dict exists $long_nets [get_full_name $net]]} {
+    continue
+  }
+  set master [get_property [get_cells -of_objects $driver] ref_name]
+  if {![string match sg13g2_* $master] || [string match sg13g2_IOPad* $master]
+      || [regexp {^(clkbuf|clock)} [get_full_name $driver]]} {
+    continue
+  }
+  set loads [lmap load [get_pins -of_objects $net -filter "direction == input"] {get_full_name $load}]
+  set load [sta::capacitance_sta_ui [$net capacitance $scene max]]
+  dict set long_nets [get_full_name $net] [list [get_full_name $driver] $master $loads $load]
+}
+proc pin_point {name} {
+  set box [[sta::sta_to_db_pin [find_pin $name]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+dict for {net entry} $long_nets {
+  lassign $entry driver master loads load
+  set load_pins [lmap name $loads {find_pin $name}]
+  lassign [pin_point $driver] x y
+  set action ""
+  if {$load >= 0.2} {
+    set xs [lmap name $loads {lindex [pin_point $name] 0}]
+    set ys [lmap name $loads {lindex [pin_point $name] 1}]
+    set x [expr {($x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
+    set y [expr {($y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
+    set action "buffer halfway"
+  } elseif {[regexp {^sg13g2_buf_(1|2|4|8)$} $master -> size]} {
+    set action "driver to [expr {$size == 8 ? 16 : 8}]"
+  } else {
+    set action "buffer at driver"
+  }
+  puts [format "eco: net %s, %.3f pF, %s %s: %s" $net $load $master $driver $action]
+  if {[string match driver* $action]} {
+    replace_cell [get_cells -of_objects [find_pin $driver]] sg13g2_buf_[expr {$size == 8 ? 16 : 8}]
+  } else {
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $load_pins -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name long_net_$::env(CHIP_ECO_MODE)_$index -net_name long_net_$::env(CHIP_ECO_MODE)_$index
+    incr index
   }
 }
+
+# hold once more
+# Load repair and the stronger drivers speed some paths up after hold repair.
+# On route 7's layout a load buffer that the shift round put ahead of
+# u_frame_q B_ADDR[4] left its hold check at -0.014 ns once routed.
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.5
+
+# new and resized cells to legal sites
+# The legalizer may shift cells around the new ones. With every other cell
+# held in place, a hold buffer in the functional round on rsu_chip route 8's
+# layout landed 200 um from its load. Freed, 545 of 41,937 cells moved, and
+# that buffer stood 25 um from its load.
 detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 
 # wires of the changed nets
