@@ -570,6 +570,12 @@ records. In short:
   ``u_array.u_rotate.b_held[4]`` to ``product[29]``), three data inputs of ``u_table_data`` over the
   SRAM's slew limit (``A_DIN[31]`` at 0.84 ns against 0.595 ns) and seven long-wire buffers over
   300 fF stay open (run record rsu_chip route 7). A third ECO round reached -0.054 ns in a trial.
+- Since the release, rsu_chip route 8 repairs on the extracted layout with estimates on the nets
+  that it changes, and sizes the tree's buffers to their loads. Its sign-off passes setup
+  (+0.0133 ns) and hold, and misses a removal check in shift mode (-0.0202 ns, ``rst_n`` to
+  ``u_core_reset_sync.first``), ``u_frame_q`` ``A_DIN[18]`` at 0.638 ns of slew and the SRAM output
+  ``u_frame_q`` ``B_DOUT[29]`` at 68.9 fF against 64 fF. The views in this document are still the
+  release run's (run record rsu_chip route 8).
 - Crossings: route 5's stitch ended a scan segment on the adc reset synchronizer's first stage,
   whose data is a constant and whose crossing is its reset. The stitch takes a flip-flop reset from
   the reset pad as a first stage since, and route 7 passes.
@@ -593,7 +599,7 @@ records. In short:
   its 800 um windows. The block alone stays under the global Metal2 and Metal3 minimum of 35% (31.0%
   and 34.2% on route 3's layout), which the top's global figure covers.
 - Utilization: 54.22% flat on route 7 (54.64% on route 5, 53.90% on route 4), which does not round
-  to the specification's 53%.
+  to the specification's 53%. Route 8's sized tree buffers bring it to 53.34%, which meets it.
 - The cell count. At ``FIR_TAPS`` = 12 the chip synthesizes to 71,057 logic cells against the
   requirement's 32,000, which the design review records as a miss.
 - Mutant survivors at the top: the default draw catches 27 of 30 and 17 of 20 control mutants;

@@ -217,3 +217,33 @@ specification's uncertainty; hold before the clock tree is shown for reference o
      - not run
      - see record
      - ``rsu_chip_route_7.rst``
+   * - chip route 8
+     - rsu_chip
+     - GDS, full sign-off, SIGNOFF OPEN (27 checks pass)
+     - +0.0133
+     - 0.000
+     - +0.0416 (removal in shift -0.0202)
+     - 0
+     - clean (coverage windows pass)
+     - 688,284
+     - ``rsu_chip_route_8.rst``
+   * - chip t8, t9
+     - rsu_chip
+     - ECO on route 7's layout, GDS, full sign-off (trials)
+     - +0.1350 (t8), +0.1386 (t9)
+     - 0.000
+     - -0.0141 (t8), +0.0499 (t9)
+     - 0
+     - clean
+     - 730,485 (t9)
+     - ``rsu_chip_route_8.rst``
+   * - chip t10
+     - rsu_chip
+     - ECO functional round on route 8 (trial, stopped)
+     - -0.006, own extraction
+     - -0.006
+     - +0.019 slow, -0.007 fast
+     - 0
+     - not run
+     - see record
+     - ``rsu_chip_route_8.rst``

@@ -8,7 +8,7 @@ reports to a host over a nibble link. It is built in IHP SG13G2 at a 118 MHz cor
 chip: the top `rsu_chip` with the pad ring and three SRAMs, and four copies of the hardened front end
 `rsu_fe`, each with its snapshot SRAM.
 
-![rsu_chip final layout, rsu_chip route 7](runs/rsu_chip_route_7.png)
+![rsu_chip final layout, rsu_chip route 8](runs/rsu_chip_route_8.png)
 
 The chip is not signed off. Release 1.0 (the release note in doc/) is one `make signoff` from a clean
 checkout of commit ecfb5b2 in an empty build folder, which built rsu_fe route 5 and rsu_chip route 7
@@ -22,6 +22,16 @@ three endpoints, three SRAM data inputs miss their slew limit and seven long-wir
 4.012 ns and 1.237 ns, adc_clk 3.644 ns and 0.763 ns, against 3.5 and 0.6 ns); host_clk meets both.
 Five attempts at them are recorded (run records rsu_fe route 4, rsu_chip route 6 and rsu_chip
 route 7), and the pending list gives the best figure and its cause.
+
+After the release, rsu_chip route 8 (commit 3f75aa3, run record rsu_chip route 8) sizes the top's
+tree buffers to their loads and repairs on the extracted layout with estimates on the nets that it
+changes. Its flat utilization is 53.34%, which meets the specification, and its sign-off reads
+SIGNOFF OPEN with 27 checks passing: setup (+0.0133 ns) and hold pass, and three items miss, a
+removal check in shift mode by 0.0202 ns, one SRAM data input's slew and one SRAM output's load.
+The same ECO on route 7's routed database (trial t9) passes every slack and electrical item but
+keeps route 7's utilization. Route 8 reuses the release run's synthesis, floorplan and placement in
+a build folder of its own, so it is not one `make signoff` from a clean checkout. The table gives
+route 8's figures where it has them and the release run's elsewhere.
 
 RTL freeze is declared at the commit that adds this sentence. The outline is a square die of
 2,860 um with a core of 2,149.44 x 2,147.04 um, which brings the cells of all levels and the SRAMs
@@ -37,21 +47,21 @@ met that path without an RTL change, after repair on fresh global routes, so the
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | sign-off, rsu_fe | SIGNOFF PASS, both modes | SIGNOFF PASS (30 checks; DRC with the block's own fill, LVS, antenna, IR, slack, clocks, gatesim), and SIGNOFF PASS with `--release`; route 4's figures recorded in `runs/signoff.csv` | release run (`make signoff`), rsu_fe route 5 and rsu_chip route 7 | ecfb5b2 |
-| sign-off, rsu_chip | SIGNOFF PASS, both modes | SIGNOFF FAIL, both modes run in full: 25 checks pass (DRC with the coverage windows, LVS, antenna, IR, gatesim, equiv, crossings and clocks items, structure, power, bench, mutants, coverage among them); failed: crossings and clocks only for their stale pending rows, now removed; open: slack (3 endpoints), electrical (3 SRAM inputs, 7 pins over 300 fF), routing (tool row), record; `--release` gives SIGNOFF FAIL with the same items | release run (`make signoff`), rsu_fe route 5 and rsu_chip route 7 | ecfb5b2 |
-| setup at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | rsu_fe +0.319 ns (route 5, as route 4); rsu_chip -0.0757 ns routed and extracted, 3 endpoints (route 7; route 5: -0.0998 ns, route 4: -0.090 ns, route 3: -0.146 ns) | release run (`make signoff`), rsu_fe route 5 and rsu_chip route 7 | ecfb5b2 |
-| hold at slow and fast | >= 0 | rsu_fe +0.080 ns (route 5); rsu_chip +0.035 ns, both modes (route 7; route 4 missed shift hold by 0.095 ns) | release run (`make signoff`), rsu_fe route 5 and rsu_chip route 7 | ecfb5b2 |
+| sign-off, rsu_chip | SIGNOFF PASS, both modes | SIGNOFF OPEN, both modes run in full: 27 checks pass (DRC with the coverage windows, LVS, antenna, IR, gatesim, equiv, crossings, clocks, power, bench, mutants, coverage among them); open: slack (one removal check in shift), electrical (one SRAM input slew, one SRAM output load), routing (tool row), record. Release run (route 7): SIGNOFF FAIL, 25 checks pass, `--release` the same | rsu_chip route 8; release run (`make signoff`) for route 7 | 3f75aa3; ecfb5b2 |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | rsu_fe +0.319 ns (route 5, as route 4); rsu_chip +0.0133 ns routed and extracted (route 8; trial t9 +0.1386 ns; route 7: -0.0757 ns, route 5: -0.0998 ns) | rsu_chip route 8; rsu_fe route 5 in the release run | 3f75aa3; ecfb5b2 |
+| hold at slow and fast | >= 0 | rsu_fe +0.080 ns (route 5); rsu_chip +0.0416 ns, both modes, and one removal check in shift at -0.0202 ns (route 8; trial t9 passes, +0.0499 ns) | rsu_chip route 8; rsu_fe route 5 in the release run | 3f75aa3; ecfb5b2 |
 | constraints by mode, uncertainty, port budgets, drivers, loads | locked limits | rsu_fe sdc, constrained and exceptions pass; rsu_chip early sign-off PARTIAL with all of them passing | `make fe-early chip-early` | 4a93415, b0708d8 |
 | front-end output rate | <= 8 ADC cycles per output | 8 | rsu_fe bench, workload run | 4a93415 |
 | replay throughput | <= 3.0 core cycles per element sample | 3.0 | rsu_chip bench, workload run | cb2baa0 |
 | standard cells | about 32,000 | 71,057 logic cells (4 x 10,463 + 29,205 at the top), `FIR_TAPS` = 12 | cell count record | b0708d8 |
-| core utilization | 53% flat, at RTL freeze | 54.22% on route 7, final databases (miss: it does not round to 53%); 54.64% on route 5, 53.90% on route 4, 53.88% on route 3; 53.41% on route 2 before its ECO | `make check-utilization`, release run (`make signoff`), rsu_fe route 5 and rsu_chip route 7 | ecfb5b2 |
-| static IR drop | 3% per rail, 1.0% in rsu_fe | rsu_fe 0.040% (0.479 mV on VSS); rsu_chip 0.255% (3.06 mV on VSS) at the frozen die's 4 source points a rail | sign-off's ir check, release run (`make signoff`), rsu_fe route 5 and rsu_chip route 7 | ecfb5b2 |
-| current density | DC limits of the technology LEF | rsu_fe 9.05%, rsu_chip 32.39% of the limit at most (VSS) | `make check-current`, release run (`make signoff`), rsu_fe route 5 and rsu_chip route 7 | ecfb5b2 |
-| skew 0.6 ns, insertion 3.5 ns | per domain, SRAM pins included | flat, slow: insertion adc_clk 3.644 ns, core_clk 4.012 ns, host_clk 3.212 ns, skew 0.763, 1.237 and 0.243 ns in func, scan_clk 4.012 ns and 1.237 ns in shift (miss for adc_clk and core_clk after five attempts); fast: both modes pass (skew 0.471 ns at most); route 5: core_clk 4.519 ns and 1.260 ns | `make check-clocks`, release run (`make signoff`), rsu_fe route 5 and rsu_chip route 7 | ecfb5b2 |
-| hold buffers | under 8% of cell area | rsu_fe 2.43%, rsu_chip 2.01% (899 cells, 14,671 um2) | `make check-hold`, release run (`make signoff`), rsu_fe route 5 and rsu_chip route 7 | ecfb5b2 |
-| idle power | at most 15% of full load | 11.89%: idle 6.032 mW, full load 50.727 mW (clock trees 81% of idle and 58% of load), one burst period of the sustained workload, typical parasitics of sign-off; route 5 gave 13.64%, route 3 16.26% | `make check-power`, release run (`make signoff`), rsu_fe route 5 and rsu_chip route 7 | ecfb5b2 |
-| scan | four chains on host pads | four chains flushed on the routed netlist (10,318 flip-flops), rsu_fe's chain on its routed netlist (1,401) | `make scan-shift` commands, release run (`make signoff`), rsu_fe route 5 and rsu_chip route 7 | ecfb5b2 |
-| signal and supply layers | Metal1 to Metal5, grid on TopMetal1/2 | rsu_fe routed within them; rsu_chip no routed signal wire above Metal5 in 41,772 nets (own check; sign-off's item also counts the bond pads and stays open as a tool row) | `make check-signal-layers`, release run (`make signoff`), rsu_fe route 5 and rsu_chip route 7 | ecfb5b2 |
+| core utilization | 53% flat, at RTL freeze | 53.34% on route 8, final databases (pass); 54.22% on route 7, 54.64% on route 5, 53.90% on route 4 | `make check-utilization`, rsu_chip route 8 | 3f75aa3 |
+| static IR drop | 3% per rail, 1.0% in rsu_fe | rsu_fe 0.040% (0.479 mV on VSS, route 5); rsu_chip 0.242% (2.90 mV) at the frozen die's 4 source points a rail (route 8; route 7: 0.255%) | sign-off's ir check, rsu_chip route 8; rsu_fe route 5 in the release run | 3f75aa3; ecfb5b2 |
+| current density | DC limits of the technology LEF | rsu_fe 9.05%, rsu_chip 36.18% of the limit at most (VSS) | `make check-current`, rsu_chip route 8 | 3f75aa3 |
+| skew 0.6 ns, insertion 3.5 ns | per domain, SRAM pins included | flat, slow: insertion adc_clk 3.650 ns, core_clk 4.018 ns, host_clk 3.295 ns, skew 0.754, 1.137 and 0.346 ns in func, scan_clk 4.018 ns and 1.137 ns in shift (miss for adc_clk and core_clk after five attempts); fast: both modes pass (skew 0.455 ns at most); route 7: core_clk 4.012 ns and 1.237 ns | `make check-clocks`, rsu_chip route 8 | 3f75aa3 |
+| hold buffers | under 8% of cell area | rsu_fe 2.43%, rsu_chip 2.03% | `make check-hold`, rsu_chip route 8 | 3f75aa3 |
+| idle power | at most 15% of full load | 11.58%: idle 5.190 mW, full load 44.816 mW (clock trees 77% of idle and 52% of load), one burst period of the sustained workload, typical parasitics of sign-off; route 7 gave 11.89%, route 3 16.26% | `make check-power`, rsu_chip route 8 | 3f75aa3 |
+| scan | four chains on host pads | four chains flushed on the routed netlist (10,318 flip-flops), rsu_fe's chain on its routed netlist (1,401, release run) | `tests/scan_shift/run.sh`, rsu_chip route 8; rsu_fe route 5 in the release run | 3f75aa3; ecfb5b2 |
+| signal and supply layers | Metal1 to Metal5, grid on TopMetal1/2 | rsu_fe routed within them; rsu_chip no routed signal wire above Metal5 in 41,797 nets (own check; sign-off's item also counts the bond pads and stays open as a tool row) | `make check-signal-layers`, rsu_chip route 8 | 3f75aa3 |
 
 Every open item stands in `signoff/pending` with its figure. One row is the command's own limit
 (reason starting with 'tool:'): at the top, its routing item counts the chip's ports, which are the
