@@ -204,10 +204,20 @@ of setup with two SRAM data inputs over their slew limit (``u_frame_q`` ``A_DIN[
 It did not converge toward fewer misses, so it was stopped before the final stage and its changes
 are not kept.
 
+Trial t11 on route 8
+--------------------
+
+t11 ran one more shift round on route 8's ECO output with unchanged cells held in place during
+legalization (7 threads, CPUs 8-14), judged by the round's own extraction. It added 6 hold buffers
+and 8 cells in all and routed 15 nets. Hold went from -0.020 to +0.123 ns at the slow corner and
+from +0.042 to +0.051 ns at the fast corner in shift mode, and ``A_DIN[18]`` came under its limit in
+load repair. ``B_DOUT[29]`` stayed at 0.07 pF, since the long-net step leaves SRAM outputs alone.
+Functional timing, the final stage and the sign-off were not run on it.
+
 Next
 ----
 
 The misses left on route 8 came from nets that the last round routed again and did not judge on
-the extraction. A last round that only reads the extraction and fixes loads and hold with cells
-held in place, with its own check that nothing is left, is the next step, followed by one
-``make signoff`` from a clean checkout.
+the extraction. A last round that reads the extraction and repairs loads and hold with unchanged
+cells held in place (t11), and a buffer beside an SRAM output over its load limit (t10), are the
+next step, each judged in both modes, followed by one ``make signoff`` from a clean checkout.

@@ -247,3 +247,13 @@ specification's uncertainty; hold before the clock tree is shown for reference o
      - not run
      - see record
      - ``rsu_chip_route_8.rst``
+   * - chip t11
+     - rsu_chip
+     - a third ECO round (shift) on route 8, cells held (trial)
+     - not judged (shift only)
+     - not judged
+     - +0.123 slow, +0.051 fast, shift, own extraction
+     - 0
+     - not run
+     - see record
+     - ``rsu_chip_route_8.rst``
