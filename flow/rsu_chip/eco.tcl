@@ -8,12 +8,21 @@
 # CHIP_ECO_FROM and CHIP_ECO_SDC name the round's database and constraints,
 # CHIP_ECO_MODE is func or shift.
 # Only nets whose pins changed or moved are routed again.
+# Each round routes its changed nets again, and the other mode's constraints
+# do not judge them: on rsu_chip route 8 the shift round left a removal check
+# at -0.020 ns and the functional round's nets that it rerouted left an SRAM
+# input over its slew limit. Two last rounds, shift and then functional,
+# therefore repair what remains with every unchanged cell held in place
+# (CHIP_ECO_HOLD_CELLS = 1), so that only their own few nets move.
+# CHIP_ECO_ROUND names a round's files and cells (default: its mode).
 source $::env(CHIP_FLOW)/load_corners.tcl
 read_db $::env(CHIP_RESULTS)/$::env(CHIP_ECO_FROM)
 read_sdc $::env(CHIP_ECO_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set round [expr {[info exists ::env(CHIP_ECO_ROUND)] ? $::env(CHIP_ECO_ROUND) : $::env(CHIP_ECO_MODE)}]
+set hold_cells [expr {[info exists ::env(CHIP_ECO_HOLD_CELLS)] && $::env(CHIP_ECO_HOLD_CELLS)}]
 
 # Sign-off scales the extracted capacitance by 1.12 at the slow corner and
 # by 0.88 at the fast one. The round reads copies scaled the same way.
@@ -97,7 +106,7 @@ proc set_gcell_rows {block shifted} {
 }
 
 set ::env(CHIP_ODB) $::env(CHIP_RESULTS)/$::env(CHIP_ECO_FROM)
-set ::env(CHIP_SPEF) $::env(CHIP_RESULTS)/eco_$::env(CHIP_ECO_MODE).spef
+set ::env(CHIP_SPEF) $::env(CHIP_RESULTS)/eco_$round.spef
 exec openroad -no_init -exit $::env(CHIP_FLOW)/extract.tcl >@ stdout 2>@ stderr
 report_corners before $::env(CHIP_SPEF)
 
@@ -105,6 +114,7 @@ set masters {}
 set pins_before {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
 }
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
@@ -162,6 +172,7 @@ if {$::env(CHIP_ECO_MODE) eq "func"} {
   }
   set dbu [$block getDbUnitsPerMicron]
   set index 0
+  set prefix [expr {$round eq "func" ? "useful_skew" : "useful_skew_$round"}]
   foreach entry $late {
     lassign $entry name location count slack spare
     set x [expr {double([lindex $location 0]) / $dbu}]
@@ -169,7 +180,7 @@ if {$::env(CHIP_ECO_MODE) eq "func"} {
     set pattern [string map {[ \\[ ] \\]} $name]
     for {set step 0} {$step < $count} {incr step} {
       insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pattern/CLK] \
-        -location [list $x $y] -buffer_name useful_skew_$index -net_name useful_skew_net_$index
+        -location [list $x $y] -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
       incr index
     }
     puts [format "eco: %s clock behind %d buffers, setup slack %.3f ns, spare %.3f ns" $name $count $slack $spare]
@@ -231,7 +242,16 @@ foreach line [split $report \n] {
     continue
   }
   set master [get_property [get_cells -of_objects $driver] ref_name]
-  if {![string match sg13g2_* $master] || [string match sg13g2_IOPad* $master]
+  if {[string match RM_IHPSG13_* $master]} {
+    # An SRAM output gets a buffer at its pin when the read path has time to
+    # spare: u_frame_q B_DOUT[29] carried 68.9 fF against its 64 fF on rsu_chip
+    # route 8, and its paths to the host transmitter kept 11 ns of setup slack.
+    set spare [get_property $driver slack_max]
+    if {![string is double -strict $spare] || $spare < 1.0} {
+      puts "eco: SRAM output [get_full_name $driver] over its limit, setup slack $spare ns, left alone"
+      continue
+    }
+  } elseif {![string match sg13g2_* $master] || [string match sg13g2_IOPad* $master]
       || [regexp {^(clkbuf|clock)} [get_full_name $driver]]} {
     continue
   }
@@ -266,7 +286,7 @@ dict for {net entry} $long_nets {
     replace_cell [get_cells -of_objects [find_pin $driver]] sg13g2_buf_[expr {$size == 8 ? 16 : 8}]
   } else {
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $load_pins -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name long_net_$::env(CHIP_ECO_MODE)_$index -net_name long_net_$::env(CHIP_ECO_MODE)_$index
+      -buffer_name long_net_${round}_$index -net_name long_net_${round}_$index
     incr index
   }
 }
@@ -281,8 +301,27 @@ repair_timing -hold -hold_margin 0.05 -setup_margin 0.5
 # The legalizer may shift cells around the new ones. With every other cell
 # held in place, a hold buffer in the functional round on rsu_chip route 8's
 # layout landed 200 um from its load. Freed, 545 of 41,937 cells moved, and
-# that buffer stood 25 um from its load.
+# that buffer stood 25 um from its load. The two last rounds add about a dozen
+# cells each and hold every unchanged cell, so that no other net moves.
+if {$hold_cells} {
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [dict get $locations $name] eq [$inst getLocation]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  puts "eco: [llength $held] unchanged cells held in place"
+}
 detailed_placement
+if {$hold_cells} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
 check_placement -verbose
 
 # wires of the changed nets
@@ -310,7 +349,7 @@ puts "eco: $added cells added, $changed nets to route"
 global_route -end_incremental
 
 if {$changed} {
-  set route_args [list -output_drc $::env(CHIP_REPORTS)/6_0_eco_$::env(CHIP_ECO_MODE)_drc.rpt \
+  set route_args [list -output_drc $::env(CHIP_REPORTS)/6_0_eco_${round}_drc.rpt \
     -droute_end_iter 64 -verbose 1]
   set_gcell_rows $block 1
   detailed_route {*}$route_args
@@ -328,11 +367,11 @@ if {$changed} {
 filler_placement sg13g2_fill_*
 global_connect
 check_placement -verbose
-check_antennas -report_file $::env(CHIP_REPORTS)/6_0_eco_$::env(CHIP_ECO_MODE)_antennas.log
+check_antennas -report_file $::env(CHIP_REPORTS)/6_0_eco_${round}_antennas.log
 write_db $::env(CHIP_RESULTS)/6_1_fill.odb
 file copy -force $::env(CHIP_RESULTS)/5_route.sdc $::env(CHIP_RESULTS)/6_1_fill.sdc
 
 set ::env(CHIP_ODB) $::env(CHIP_RESULTS)/6_1_fill.odb
-set ::env(CHIP_SPEF) $::env(CHIP_RESULTS)/eco_$::env(CHIP_ECO_MODE)_after.spef
+set ::env(CHIP_SPEF) $::env(CHIP_RESULTS)/eco_${round}_after.spef
 exec openroad -no_init -exit $::env(CHIP_FLOW)/extract.tcl >@ stdout 2>@ stderr
 report_corners after $::env(CHIP_SPEF)
