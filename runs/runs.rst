@@ -257,3 +257,23 @@ specification's uncertainty; hold before the clock tree is shown for reference o
      - not run
      - see record
      - ``rsu_chip_route_8.rst``
+   * - chip t12
+     - rsu_chip
+     - four ECO rounds on route 8's routed database, GDS, full sign-off (trial)
+     - +0.1182
+     - 0.000
+     - +0.0511
+     - 0
+     - clean
+     - 688,917
+     - ``rsu_chip_route_9.rst``
+   * - chip route 9
+     - rsu_chip
+     - ``make signoff`` from a clean clone, SIGNOFF OPEN (29 checks pass, routing tool row open)
+     - +0.1182
+     - 0.000
+     - +0.0511
+     - 0
+     - clean (coverage windows pass)
+     - 688,917
+     - ``rsu_chip_route_9.rst``

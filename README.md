@@ -8,7 +8,7 @@ reports to a host over a nibble link. It is built in IHP SG13G2 at a 118 MHz cor
 chip: the top `rsu_chip` with the pad ring and three SRAMs, and four copies of the hardened front end
 `rsu_fe`, each with its snapshot SRAM.
 
-![rsu_chip final layout, rsu_chip route 8](runs/rsu_chip_route_8.png)
+![rsu_chip final layout, rsu_chip route 9](runs/rsu_chip_route_9.png)
 
 The chip is not signed off. Release 1.0 (the release note in doc/) is one `make signoff` from a clean
 checkout of commit ecfb5b2 in an empty build folder, which built rsu_fe route 5 and rsu_chip route 7
@@ -30,8 +30,17 @@ SIGNOFF OPEN with 27 checks passing: setup (+0.0133 ns) and hold pass, and three
 removal check in shift mode by 0.0202 ns, one SRAM data input's slew and one SRAM output's load.
 The same ECO on route 7's routed database (trial t9) passes every slack and electrical item but
 keeps route 7's utilization. Route 8 reuses the release run's synthesis, floorplan and placement in
-a build folder of its own, so it is not one `make signoff` from a clean checkout. The table gives
-route 8's figures where it has them and the release run's elsewhere.
+a build folder of its own, so it is not one `make signoff` from a clean checkout.
+
+rsu_chip route 9 (commit f6c3210, run record rsu_chip route 9) is one `make signoff` from a clean
+clone in an empty build folder. Two last ECO rounds, shift and then functional, repair with every
+unchanged cell held in place, and an SRAM output over its load limit gets a buffer. rsu_fe gives
+SIGNOFF PASS. rsu_chip gives SIGNOFF OPEN with 29 checks passing; only the routing item's tool row
+stays open, and `--record` wrote the top's row of `runs/signoff.csv`. Setup is +0.1182 ns and hold
++0.0511 ns, and flat timing passes in both modes. Clock insertion and skew for adc_clk and core_clk
+still miss, and a stricter run of the kit's antenna deck finds 20 gate polygons over the ratio of
+200 inside u_fe1 and the SRAMs (worst 266.2), not yet repaired; both stand in `signoff/pending`.
+The table gives route 9's figures where they changed, and route 8's or the release run's elsewhere.
 
 RTL freeze is declared at the commit that adds this sentence. The outline is a square die of
 2,860 um with a core of 2,149.44 x 2,147.04 um, which brings the cells of all levels and the SRAMs
@@ -47,9 +56,9 @@ met that path without an RTL change, after repair on fresh global routes, so the
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | sign-off, rsu_fe | SIGNOFF PASS, both modes | SIGNOFF PASS (30 checks; DRC with the block's own fill, LVS, antenna, IR, slack, clocks, gatesim), and SIGNOFF PASS with `--release`; route 4's figures recorded in `runs/signoff.csv` | release run (`make signoff`), rsu_fe route 5 and rsu_chip route 7 | ecfb5b2 |
-| sign-off, rsu_chip | SIGNOFF PASS, both modes | SIGNOFF OPEN, both modes run in full: 27 checks pass (DRC with the coverage windows, LVS, antenna, IR, gatesim, equiv, crossings, clocks, power, bench, mutants, coverage among them); open: slack (one removal check in shift), electrical (one SRAM input slew, one SRAM output load), routing (tool row), record. Release run (route 7): SIGNOFF FAIL, 25 checks pass, `--release` the same | rsu_chip route 8; release run (`make signoff`) for route 7 | 3f75aa3; ecfb5b2 |
-| setup at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | rsu_fe +0.319 ns (route 5, as route 4); rsu_chip +0.0133 ns routed and extracted (route 8; trial t9 +0.1386 ns; route 7: -0.0757 ns, route 5: -0.0998 ns) | rsu_chip route 8; rsu_fe route 5 in the release run | 3f75aa3; ecfb5b2 |
-| hold at slow and fast | >= 0 | rsu_fe +0.080 ns (route 5); rsu_chip +0.0416 ns, both modes, and one removal check in shift at -0.0202 ns (route 8; trial t9 passes, +0.0499 ns) | rsu_chip route 8; rsu_fe route 5 in the release run | 3f75aa3; ecfb5b2 |
+| sign-off, rsu_chip | SIGNOFF PASS, both modes | Route 9 (`make signoff`, f6c3210): SIGNOFF OPEN, 29 checks pass, open: routing (tool row); `--record` run the same. Route 8: SIGNOFF OPEN, both modes run in full: 27 checks pass (DRC with the coverage windows, LVS, antenna, IR, gatesim, equiv, crossings, clocks, power, bench, mutants, coverage among them); open: slack (one removal check in shift), electrical (one SRAM input slew, one SRAM output load), routing (tool row), record. Release run (route 7): SIGNOFF FAIL, 25 checks pass, `--release` the same | rsu_chip route 9; route 8; release run (`make signoff`) for route 7 | f6c3210; 3f75aa3; ecfb5b2 |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | rsu_fe +0.319 ns (route 5, as route 4); rsu_chip +0.1182 ns routed and extracted (route 9; route 8: +0.0133 ns; trial t9 +0.1386 ns; route 7: -0.0757 ns, route 5: -0.0998 ns) | rsu_chip route 9 and route 8; rsu_fe route 5 in the release run | f6c3210; 3f75aa3; ecfb5b2 |
+| hold at slow and fast | >= 0 | rsu_fe +0.080 ns (route 5); rsu_chip +0.0511 ns, both modes, removal and recovery included (route 9); route 8: +0.0416 ns and one removal check in shift at -0.0202 ns ( trial t9 passes, +0.0499 ns) | rsu_chip route 9 and route 8; rsu_fe route 5 in the release run | f6c3210; 3f75aa3; ecfb5b2 |
 | constraints by mode, uncertainty, port budgets, drivers, loads | locked limits | rsu_fe sdc, constrained and exceptions pass; rsu_chip early sign-off PARTIAL with all of them passing | `make fe-early chip-early` | 4a93415, b0708d8 |
 | front-end output rate | <= 8 ADC cycles per output | 8 | rsu_fe bench, workload run | 4a93415 |
 | replay throughput | <= 3.0 core cycles per element sample | 3.0 | rsu_chip bench, workload run | cb2baa0 |
