@@ -1,8 +1,13 @@
-# Antenna diodes at the front ends' edges
-# The front end's abstract carries no antenna areas, so the router cannot
-# see the gates behind its input pins, nor the diffusion that its outputs
-# lack. Each input pin gets a diode in the rows in front of it, and each
-# gate that a front end drives gets one beside it.
+# Antenna diodes beside the gates that the front ends drive
+# The front end's abstract carries no antenna areas, so the router sees no
+# diffusion behind its outputs; each gate that a front end drives gets a
+# diode beside it. Its inputs need none from the top: the block puts a diode
+# beside each input pin inside itself (flow/rsu_fe/ports.tcl). Up to rsu_chip
+# route 9 the top put one in front of each front-end input as well; for the
+# pins on the core's edge or in the narrow channels, 24 of those diodes
+# stood 600 to 850 um from their pins, lengthening their nets. The strict
+# antenna deck on route 9's layout found no gate over its ratio behind any
+# front-end input, with or without a diode at the top.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
@@ -29,11 +34,7 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[$iterm isInputSignal]} {
-      lassign [pin_front $iterm] x y
-      add_diode $net $x $y
-      incr count
-    } elseif {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal]} {
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
           lassign [inst_center [$load getInst]] x y
@@ -44,6 +45,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 960 "Placed $count antenna diodes at the front ends' pins and loads."
+utl::info FLW 960 "Placed $count antenna diodes at the loads of the front ends' outputs."
 global_connect
 detailed_placement

@@ -110,8 +110,8 @@ export POST_CTS_TCL = $(CHIP_FLOW)/cts_repair.tcl
 
 # routing and fill
 # Before global routing, delay cells go ahead of the forwarded clock's data
-# pads for output hold, and antenna diodes beside the front ends' pins and
-# the gates they drive, since their abstracts carry no antenna areas. Fill
+# pads for output hold, and antenna diodes beside the gates that the front
+# ends drive, since their abstract carries no antenna areas. Fill
 # cells carry no decap, which breaks Metal1 spacing on this kit.
 export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/post_grt.tcl

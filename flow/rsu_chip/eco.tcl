@@ -15,7 +15,10 @@
 # therefore repair what remains with every unchanged cell held in place
 # (CHIP_ECO_HOLD_CELLS = 1), so that only their own few nets move.
 # CHIP_ECO_ROUND names a round's files and cells (default: its mode).
+# Each round ends with diodes by the kit's antenna ratio with a margin
+# (flow/common/antenna_margin.tcl), with the SRAM pins' own ratios added.
 source $::env(CHIP_FLOW)/load_corners.tcl
+source $::env(CHIP_FLOW)/../common/antenna_margin.tcl
 read_db $::env(CHIP_RESULTS)/$::env(CHIP_ECO_FROM)
 read_sdc $::env(CHIP_ECO_SDC)
 source $platform/setRC.tcl
@@ -348,9 +351,9 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added, $changed nets to route"
 global_route -end_incremental
 
+set route_args [list -output_drc $::env(CHIP_REPORTS)/6_0_eco_${round}_drc.rpt \
+  -droute_end_iter 64 -verbose 1]
 if {$changed} {
-  set route_args [list -output_drc $::env(CHIP_REPORTS)/6_0_eco_${round}_drc.rpt \
-    -droute_end_iter 64 -verbose 1]
   set_gcell_rows $block 1
   detailed_route {*}$route_args
   set_gcell_rows $block 0
@@ -363,6 +366,14 @@ if {$changed} {
     incr rounds
   }
 }
+
+# diodes by the kit's ratio with a margin (flow/common/antenna_margin.tcl)
+set antenna_diodes [antenna_margin eco_$round $::env(CHIP_MACRO_HALO) $::env(CHIP_REPORTS) $::env(CHIP_WORK) {
+  set_gcell_rows $block 1
+  detailed_route {*}$route_args
+  set_gcell_rows $block 0
+}]
+puts "eco: $antenna_diodes antenna diodes added"
 
 filler_placement sg13g2_fill_*
 global_connect

@@ -2,8 +2,10 @@
 # Extracted parasitics can leave a few hold or load misses that the estimates
 # before routing did not show. They are repaired here on the routed database.
 # Only new and resized cells move, and only nets whose pins changed are routed
-# again.
+# again. The stage ends with diodes by the kit's antenna ratio with a margin
+# (flow/common/antenna_margin.tcl), with the SRAM pins' own ratios added.
 source $::env(FE_FLOW)/load_corners.tcl
+source $::env(FE_FLOW)/../common/antenna_margin.tcl
 read_db $::env(FE_RESULTS)/5_route.odb
 read_sdc $::env(FE_RESULTS)/5_route.sdc
 source $platform/setRC.tcl
@@ -99,8 +101,8 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added, $changed nets to route"
 global_route -end_incremental
 
+set route_args [list -output_drc $::env(FE_REPORTS)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 if {$changed} {
-  set route_args [list -output_drc $::env(FE_REPORTS)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args
   set rounds 0
   while {[check_antennas] && $rounds < 5} {
@@ -109,6 +111,12 @@ if {$changed} {
     incr rounds
   }
 }
+
+# diodes by the kit's ratio with a margin (flow/common/antenna_margin.tcl)
+set antenna_diodes [antenna_margin eco $::env(FE_MACRO_HALO) $::env(FE_REPORTS) $::env(FE_WORK) {
+  detailed_route {*}$route_args
+}]
+puts "eco: $antenna_diodes antenna diodes added"
 
 filler_placement sg13g2_fill_*
 global_connect
