@@ -1,12 +1,14 @@
 #!/bin/sh
 # usage: antenna_strict.sh GDS TOPCELL FOLDER
-# The kit's antenna deck with protection counted only where a real diode
-# (over 0.16 um2 of diode area) sits on the net. The kit's deck as shipped
-# also passes a gate whose driver only a higher metal joins, and sign-off's
-# antenna check reads the router's view, which knows no antenna values at
-# the front ends' and SRAMs' pins. The deck is derived from the kit's at
-# run time (no copy of it is kept here); flow/checks/antenna_report.py
-# reads its report and fails on any gate over the kit's ratio.
+# The kit's antenna deck with a gate counted as protected on a layer only
+# where over 0.16 um2 of diffusion joins it through that layer and the ones
+# below. The kit's deck as shipped looks for diffusion on the finished net,
+# so it also passes a gate whose driver only a higher metal joins; sign-off's
+# antenna check reads the router's view, which leaves out the SRAM pins' own
+# ratios and has no antenna values at the front ends' pins. The deck is
+# derived from the kit's at run time (no copy of it is kept here);
+# flow/checks/antenna_report.py reads its report and fails on any gate over
+# the kit's ratio.
 set -e
 gds=$1
 top=$2
