@@ -277,3 +277,36 @@ specification's uncertainty; hold before the clock tree is shown for reference o
      - clean (coverage windows pass)
      - 688,917
      - ``rsu_chip_route_9.rst``
+   * - chip t13
+     - rsu_chip
+     - the ECO with the antenna margin step on route 9's routed database, GDS, strict antenna check,
+       full sign-off (trial)
+     - +0.1033
+     - 0.000
+     - +0.0500
+     - 0
+     - clean
+     - 689,060
+     - ``rsu_chip_route_10.rst``
+   * - fe route 6
+     - rsu_fe
+     - ``make signoff`` from a clean clone (route 10), antenna margin step in the block's ECO,
+       SIGNOFF PASS
+     - +0.305
+     - 0.00
+     - +0.077
+     - 0
+     - clean
+     - 208,447
+     - ``rsu_chip_route_10.rst``
+   * - chip route 10
+     - rsu_chip
+     - ``make signoff`` from a clean clone, SIGNOFF FAIL (29 checks pass; record fails against
+       route 9's row, routing tool row open)
+     - +0.1260
+     - 0.000
+     - +0.0396
+     - 0
+     - clean (coverage windows pass)
+     - 697,110
+     - ``rsu_chip_route_10.rst``

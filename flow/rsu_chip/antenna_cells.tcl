@@ -7,7 +7,11 @@
 # pins on the core's edge or in the narrow channels, 24 of those diodes
 # stood 600 to 850 um from their pins, lengthening their nets. The strict
 # antenna deck on route 9's layout found no gate over its ratio behind any
-# front-end input, with or without a diode at the top.
+# front-end input. On route 10's, without these diodes, it found the gates
+# behind coef_data[10] in all four front ends at 234.4: the top's net joins
+# the four pins on Metal3 without diffusion, and the block's diode for that
+# pin stands 60 um away and joins on Metal4. The block's port diodes protect
+# only where they join their pins below the top's wire.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0

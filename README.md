@@ -8,7 +8,7 @@ reports to a host over a nibble link. It is built in IHP SG13G2 at a 118 MHz cor
 chip: the top `rsu_chip` with the pad ring and three SRAMs, and four copies of the hardened front end
 `rsu_fe`, each with its snapshot SRAM.
 
-![rsu_chip final layout, rsu_chip route 9](runs/rsu_chip_route_9.png)
+![rsu_chip final layout, rsu_chip route 10](runs/rsu_chip_route_10.png)
 
 The chip is not signed off. Release 1.0 (the release note in doc/) is one `make signoff` from a clean
 checkout of commit ecfb5b2 in an empty build folder, which built rsu_fe route 5 and rsu_chip route 7
@@ -39,8 +39,21 @@ SIGNOFF PASS. rsu_chip gives SIGNOFF OPEN with 29 checks passing; only the routi
 stays open, and `--record` wrote the top's row of `runs/signoff.csv`. Setup is +0.1182 ns and hold
 +0.0511 ns, and flat timing passes in both modes. Clock insertion and skew for adc_clk and core_clk
 still miss, and a stricter run of the kit's antenna deck finds 20 gate polygons over the ratio of
-200 inside u_fe1 and the SRAMs (worst 266.2), not yet repaired; both stand in `signoff/pending`.
-The table gives route 9's figures where they changed, and route 8's or the release run's elsewhere.
+200 (worst 266.2).
+
+rsu_chip route 10 (commit c04b299, run record rsu_chip route 10) is again one `make signoff` from a
+clean clone in an empty build folder. Both levels add antenna diodes after their ECO by the router's
+ratio plus each SRAM pin's own ratio, which the router leaves out, with a 10% margin, and the top
+no longer puts diodes in front of the front ends' inputs. rsu_fe (route 6) gives SIGNOFF PASS.
+rsu_chip gives SIGNOFF FAIL with 29 checks passing: setup +0.1260 ns, hold +0.0396 ns, DRC and LVS
+pass, the routing item's tool row stays open, and the record item fails, since `runs/signoff.csv`
+still holds route 9's figures and route 10's wire length lies outside them. The strict antenna
+deck finds 8 gate polygons (234.4), all on one top net, `coef_data[10]`, that joins the four front
+ends' pins on Metal3 without diffusion since the top's diodes at the front-end inputs were taken
+off. Flat utilization rose to 53.53% against the specification's 53% (route 9: 53.35%). Clock
+insertion and skew for adc_clk and core_clk still miss. Each open item stands in
+`signoff/pending`. The table gives route 10's figures where it has them, and earlier runs'
+elsewhere.
 
 RTL freeze is declared at the commit that adds this sentence. The outline is a square die of
 2,860 um with a core of 2,149.44 x 2,147.04 um, which brings the cells of all levels and the SRAMs
@@ -55,22 +68,23 @@ met that path without an RTL change, after repair on fresh global routes, so the
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off, rsu_fe | SIGNOFF PASS, both modes | SIGNOFF PASS (30 checks; DRC with the block's own fill, LVS, antenna, IR, slack, clocks, gatesim), and SIGNOFF PASS with `--release`; route 4's figures recorded in `runs/signoff.csv` | release run (`make signoff`), rsu_fe route 5 and rsu_chip route 7 | ecfb5b2 |
-| sign-off, rsu_chip | SIGNOFF PASS, both modes | Route 9 (`make signoff`, f6c3210): SIGNOFF OPEN, 29 checks pass, open: routing (tool row); `--record` run the same. Route 8: SIGNOFF OPEN, both modes run in full: 27 checks pass (DRC with the coverage windows, LVS, antenna, IR, gatesim, equiv, crossings, clocks, power, bench, mutants, coverage among them); open: slack (one removal check in shift), electrical (one SRAM input slew, one SRAM output load), routing (tool row), record. Release run (route 7): SIGNOFF FAIL, 25 checks pass, `--release` the same | rsu_chip route 9; route 8; release run (`make signoff`) for route 7 | f6c3210; 3f75aa3; ecfb5b2 |
-| setup at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | rsu_fe +0.319 ns (route 5, as route 4); rsu_chip +0.1182 ns routed and extracted (route 9; route 8: +0.0133 ns; trial t9 +0.1386 ns; route 7: -0.0757 ns, route 5: -0.0998 ns) | rsu_chip route 9 and route 8; rsu_fe route 5 in the release run | f6c3210; 3f75aa3; ecfb5b2 |
-| hold at slow and fast | >= 0 | rsu_fe +0.080 ns (route 5); rsu_chip +0.0511 ns, both modes, removal and recovery included (route 9); route 8: +0.0416 ns and one removal check in shift at -0.0202 ns ( trial t9 passes, +0.0499 ns) | rsu_chip route 9 and route 8; rsu_fe route 5 in the release run | f6c3210; 3f75aa3; ecfb5b2 |
+| sign-off, rsu_fe | SIGNOFF PASS, both modes | Route 6: SIGNOFF PASS (30 checks; DRC with the block's own fill, LVS, antenna, IR, slack, clocks, gatesim). Route 5: the same, and SIGNOFF PASS with `--release`; route 4's figures recorded in `runs/signoff.csv` | rsu_chip route 10 (`make signoff`); release run (`make signoff`), rsu_fe route 5 and rsu_chip route 7 | c04b299; ecfb5b2 |
+| sign-off, rsu_chip | SIGNOFF PASS, both modes | Route 10 (`make signoff`, c04b299): SIGNOFF FAIL, 29 checks pass, failed: record (wire length against route 9's row), open: routing (tool row). Route 9 (`make signoff`, f6c3210): SIGNOFF OPEN, 29 checks pass, open: routing (tool row); `--record` run the same. Route 8: SIGNOFF OPEN, both modes run in full: 27 checks pass (DRC with the coverage windows, LVS, antenna, IR, gatesim, equiv, crossings, clocks, power, bench, mutants, coverage among them); open: slack (one removal check in shift), electrical (one SRAM input slew, one SRAM output load), routing (tool row), record. Release run (route 7): SIGNOFF FAIL, 25 checks pass, `--release` the same | rsu_chip route 10; route 9; route 8; release run (`make signoff`) for route 7 | c04b299; f6c3210; 3f75aa3; ecfb5b2 |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | rsu_fe +0.305 ns (route 6; route 5: +0.319 ns); rsu_chip +0.1260 ns routed and extracted (route 10; route 9: +0.1182 ns; route 8: +0.0133 ns; route 7: -0.0757 ns) | rsu_chip route 10, route 9 and route 8 | c04b299; f6c3210; 3f75aa3 |
+| hold at slow and fast | >= 0 | rsu_fe +0.077 ns (route 6; route 5: +0.080 ns); rsu_chip +0.0396 ns, both modes, removal and recovery included (route 10; route 9: +0.0511 ns); route 8: one removal check in shift at -0.0202 ns | rsu_chip route 10, route 9 and route 8 | c04b299; f6c3210; 3f75aa3 |
 | constraints by mode, uncertainty, port budgets, drivers, loads | locked limits | rsu_fe sdc, constrained and exceptions pass; rsu_chip early sign-off PARTIAL with all of them passing | `make fe-early chip-early` | 4a93415, b0708d8 |
 | front-end output rate | <= 8 ADC cycles per output | 8 | rsu_fe bench, workload run | 4a93415 |
 | replay throughput | <= 3.0 core cycles per element sample | 3.0 | rsu_chip bench, workload run | cb2baa0 |
 | standard cells | about 32,000 | 71,057 logic cells (4 x 10,463 + 29,205 at the top), `FIR_TAPS` = 12 | cell count record | b0708d8 |
-| core utilization | 53% flat, at RTL freeze | 53.34% on route 8, final databases (pass); 54.22% on route 7, 54.64% on route 5, 53.90% on route 4 | `make check-utilization`, rsu_chip route 8 | 3f75aa3 |
-| static IR drop | 3% per rail, 1.0% in rsu_fe | rsu_fe 0.040% (0.479 mV on VSS, route 5); rsu_chip 0.242% (2.90 mV) at the frozen die's 4 source points a rail (route 8; route 7: 0.255%) | sign-off's ir check, rsu_chip route 8; rsu_fe route 5 in the release run | 3f75aa3; ecfb5b2 |
-| current density | DC limits of the technology LEF | rsu_fe 9.05%, rsu_chip 36.18% of the limit at most (VSS) | `make check-current`, rsu_chip route 8 | 3f75aa3 |
-| skew 0.6 ns, insertion 3.5 ns | per domain, SRAM pins included | flat, slow: insertion adc_clk 3.650 ns, core_clk 4.018 ns, host_clk 3.295 ns, skew 0.754, 1.137 and 0.346 ns in func, scan_clk 4.018 ns and 1.137 ns in shift (miss for adc_clk and core_clk after five attempts); fast: both modes pass (skew 0.455 ns at most); route 7: core_clk 4.012 ns and 1.237 ns | `make check-clocks`, rsu_chip route 8 | 3f75aa3 |
-| hold buffers | under 8% of cell area | rsu_fe 2.43%, rsu_chip 2.03% | `make check-hold`, rsu_chip route 8 | 3f75aa3 |
-| idle power | at most 15% of full load | 11.58%: idle 5.190 mW, full load 44.816 mW (clock trees 77% of idle and 52% of load), one burst period of the sustained workload, typical parasitics of sign-off; route 7 gave 11.89%, route 3 16.26% | `make check-power`, rsu_chip route 8 | 3f75aa3 |
-| scan | four chains on host pads | four chains flushed on the routed netlist (10,318 flip-flops), rsu_fe's chain on its routed netlist (1,401, release run) | `tests/scan_shift/run.sh`, rsu_chip route 8; rsu_fe route 5 in the release run | 3f75aa3; ecfb5b2 |
-| signal and supply layers | Metal1 to Metal5, grid on TopMetal1/2 | rsu_fe routed within them; rsu_chip no routed signal wire above Metal5 in 41,797 nets (own check; sign-off's item also counts the bond pads and stays open as a tool row) | `make check-signal-layers`, rsu_chip route 8 | 3f75aa3 |
+| core utilization | 53% flat, at RTL freeze | 53.53% on route 10, final databases (miss, over 53.50%); 53.35% on route 9 and 53.34% on route 8 (pass); 54.22% on route 7 | `make check-utilization`, rsu_chip route 10 and route 9 | c04b299; f6c3210 |
+| static IR drop | 3% per rail, 1.0% in rsu_fe | rsu_fe 0.040% (0.479 mV on VSS, route 5); rsu_chip 0.233% (2.80 mV) at the frozen die's 4 source points a rail (route 10; route 9: 0.2415%) | sign-off's ir check, rsu_chip route 10; rsu_fe route 5 in the release run | c04b299; ecfb5b2 |
+| current density | DC limits of the technology LEF | rsu_fe 9.07%, rsu_chip 28.77% of the limit at most (route 10; route 9: 9.05% and 36.27%) | `make check-current`, rsu_chip route 10 | c04b299 |
+| skew 0.6 ns, insertion 3.5 ns | per domain, SRAM pins included | flat, slow: insertion adc_clk 3.753 ns, core_clk 4.169 ns, host_clk 3.390 ns, skew 0.675, 1.016 and 0.395 ns in func, scan_clk 4.169 ns and 1.016 ns in shift (miss for adc_clk and core_clk after five attempts); fast: both modes pass (skew 0.406 ns at most); route 9: adc_clk 3.649 ns and 0.756 ns, core_clk 4.019 ns and 1.139 ns | `make check-clocks`, rsu_chip route 10 | c04b299 |
+| hold buffers | under 8% of cell area | rsu_fe 2.43%, rsu_chip 2.03% | `make check-hold`, rsu_chip route 10 | c04b299 |
+| idle power | at most 15% of full load | 11.05%: idle 4.883 mW, full load 44.168 mW (clock trees 77% of idle and 51% of load), one burst period of the sustained workload, typical parasitics of sign-off; route 9 gave 11.58%, route 3 16.26% | `make check-power`, rsu_chip route 10 | c04b299 |
+| scan | four chains on host pads | four chains flushed on the routed netlist (10,318 flip-flops), rsu_fe's chain on its routed netlist (1,401) | `tests/scan_shift/run.sh`, rsu_chip route 10 (`make signoff`) | c04b299 |
+| signal and supply layers | Metal1 to Metal5, grid on TopMetal1/2 | rsu_fe routed within them; rsu_chip no routed signal wire above Metal5 in 42,423 nets (own check; sign-off's item also counts the bond pads and stays open as a tool row) | `make check-signal-layers`, rsu_chip route 10 | c04b299 |
+| antenna, kit's deck with diffusion counted per layer | no gate over the kit's ratios | 8 gate polygons at 234.4 on one top net (miss); route 9: 20, worst 266.2; trial t13: 8, all inside the front end | `make check-antenna-strict` (route 10 and t13 by hand with its script), rsu_chip route 10 | c04b299 |
 
 Every open item stands in `signoff/pending` with its figure. One row is the command's own limit
 (reason starting with 'tool:'): at the top, its routing item counts the chip's ports, which are the
