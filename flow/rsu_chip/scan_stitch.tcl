@@ -7,6 +7,9 @@ if {[info exists ::held_wide_nets]} {
   }
 }
 
+# snapshot read multiplexer into the central channel
+source [file join [file dirname [info script]] snap_place.tcl]
+
 # Four chains. Chain k enters front end k on host_rx_data[k] and leaves it
 # on its scan_out, runs through a quarter of the top's flip-flops of each
 # clock tree, and ends at the output multiplexer of host_tx_data[k].
