@@ -310,3 +310,35 @@ specification's uncertainty; hold before the clock tree is shown for reference o
      - clean (coverage windows pass)
      - 697,110
      - ``rsu_chip_route_10.rst``
+   * - chip t14
+     - rsu_chip
+     - placement of route 10's inputs with the snapshot read multiplexer moved into the central
+       channel (trial)
+     - -0.426 (ideal clocks)
+     - -3.4
+     - not run
+     - not run
+     - not run
+     - 601,085 (placed)
+     - ``rsu_chip_route_11.rst``
+   * - chip t15
+     - rsu_chip
+     - t14 with the timing-driven placer keeping no buffers, to the tree stage (trial, not taken)
+     - -1.000 (after the tree)
+     - -36.7
+     - not run
+     - not run
+     - not run
+     - 680,699 (after the tree)
+     - ``rsu_chip_route_11.rst``
+   * - chip route 11
+     - rsu_chip
+     - ``make signoff`` in a clean clone, SIGNOFF OPEN (29 checks pass; routing tool row and record
+       against route 9's row open), then ``--record``
+     - +0.1151
+     - 0.000
+     - +0.0179
+     - 0
+     - clean (coverage windows pass)
+     - 695,525
+     - ``rsu_chip_route_11.rst``
