@@ -164,6 +164,11 @@ at 45ad3a5 with its own output folder. It wrote route 11's row of ``runs/signoff
 SIGNOFF FAIL for one reason only: "nothing fails under the pending row rsu_chip:record: remove the
 row". The row is removed.
 
+A third run, ``signoff run signoff/rsu_chip.toml -j 10``, used the same clone and build folder with
+its own output folder. It read route 11's row and the pending list without the record row, and gave
+SIGNOFF OPEN with 30 checks passing. Only routing was open, on the tool row. No clean ``make
+signoff`` has run against route 11's row yet.
+
 Own checks
 ----------
 
@@ -172,7 +177,8 @@ signal-layer checks ran by hand with ``make -k`` and the recipe's targets, as so
 written. They used a folder of their own. The clock, timing and current checks ran the same way once
 the sign-off's parasitics and drop analysis existed. The strict antenna check ran by hand with
 ``make check-antenna-strict``. The recipe then ran the scan shift, the reset simulation and the own
-checks itself. The idle power figure is the recipe's.
+checks itself, and its strict antenna check also found no gate over the ratio. The idle power figure
+is the recipe's. The recipe exited with status 2, because the clock check missed as listed below.
 
 .. list-table::
    :header-rows: 1
