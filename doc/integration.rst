@@ -363,14 +363,14 @@ clock, because the top's ADC tree is up to 2.8 ns long at the fast corner.
 Clock insertion and skew
 ------------------------
 
-The figures below come from the release run's final databases, rsu_chip route 7 with rsu_fe route 5
-as one ``make signoff`` built them at commit ecfb5b2, and were written by ``make views`` into
-``build/views/reports/``. Arrivals are the late rising arrival at each clock pin, counted from the
-clock pad with extracted parasitics at the corner's scale. The domain table times both levels flat
-(``clock_tree_MODE_CORNER.rpt``), every register and SRAM clock pin of the four front ends included.
-The flat reports list 1,161 drivers without parasitics. They are the input ports, the output pads'
-bond pad pins, unused SRAM data outputs, the tree builder's dummy loads and one buffer on a clock net
-(``wire13273``) whose output drives nothing, so no wire is left out.
+The figures below come from the final databases of rsu_chip route 12 with rsu_fe route 6, as one
+``make signoff`` built them from a clean checkout of commit 8f860bb, and were written by ``make
+views`` into ``build/views/reports/``. Arrivals are the late rising arrival at each clock pin,
+counted from the clock pad with extracted parasitics at the corner's scale. The domain table times
+both levels flat (``clock_tree_MODE_CORNER.rpt``), every register and SRAM clock pin of the four
+front ends included. The flat reports list 1,173 drivers without parasitics: 948 dummy loads of the
+tree builder (``clkload*``), 160 unused SRAM data outputs, 53 input ports, 11 output pads' bond pad
+pins and one buffer on a clock net, ``wire13686``, whose output drives nothing. No wire is left out.
 
 .. list-table::
    :header-rows: 1
@@ -386,61 +386,63 @@ bond pad pins, unused SRAM data outputs, the tree builder's dummy loads and one 
    * - ``adc_clk``
      - ``func``
      - 5,507
-     - 2.881 to 3.644
-     - 0.763
-     - 1.255 to 1.551
-     - 0.296
+     - 3.198 to 3.708
+     - 0.510
+     - 1.364 to 1.580
+     - 0.216
    * - ``core_clk``
      - ``func``
      - 4,600
-     - 2.775 to 4.012
-     - 1.237
-     - 1.229 to 1.701
-     - 0.471
+     - 3.127 to 4.141
+     - 1.014
+     - 1.356 to 1.761
+     - 0.404
    * - ``host_clk``
      - ``func``
      - 239
-     - 2.969 to 3.212
-     - 0.243
-     - 1.283 to 1.413
-     - 0.131
+     - 3.009 to 3.391
+     - 0.383
+     - 1.330 to 1.452
+     - 0.122
    * - ``scan_clk``
      - ``shift``
      - 10,346
-     - 2.775 to 4.012
-     - 1.237
-     - 1.229 to 1.701
-     - 0.471
+     - 3.127 to 4.141
+     - 1.014
+     - 1.356 to 1.761
+     - 0.404
 
 The specification (Clock structure and targets) allows 3.5 ns of insertion and 0.6 ns of skew in
-each domain at the slow and fast corners, SRAM clock pins included. On rsu_chip route 7, ``adc_clk``
-and ``core_clk`` miss both targets at the slow corner, and so does ``scan_clk`` in ``shift``, whose
-earliest and latest sinks are those of ``core_clk``. ``host_clk`` meets both, and every domain meets
-both at the fast corner.
+each domain at the slow and fast corners, SRAM clock pins included. On rsu_chip route 12,
+``adc_clk`` misses the insertion target at the slow corner and meets the skew target. ``core_clk``
+misses both at the slow corner, and so does ``scan_clk`` in ``shift``, whose earliest and latest
+sinks are those of ``core_clk``. ``host_clk`` meets both, and every domain meets both at the fast
+corner. The earliest ``core_clk`` sink is a synchronizer's first stage in the snapshot sequencer
+(``u_snap_seq``), and the latest is a register inside ``u_fe1``.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 
-The arrivals below come from the same flat timing. The ``core_clk`` pins of the ``u_fe0`` and
-``u_fe1`` snapshot SRAMs are the latest, and they are the only SRAM clock pins beyond 3.5 ns at the
-slow corner.
+The arrivals below come from the same flat timing. Every ``core_clk`` pin lies beyond 3.5 ns at the
+slow corner, the snapshot SRAMs' ``B_CLK`` pins latest. In ``shift`` every pin takes the scan clock;
+the ``core_clk`` pins see their ``func`` arrivals.
 
 ==================================  ============  ==========  ==========  ===========  ===========
 pin                                 clock in      func slow,  func fast,  shift slow,  shift fast,
                                     ``func``      ns          ns          ns           ns
 ==================================  ============  ==========  ==========  ===========  ===========
-``u_fe0/u_snap_ram.u_macro/A_CLK``  ``adc_clk``   3.108       1.333       3.285        1.407
-``u_fe1/u_snap_ram.u_macro/A_CLK``  ``adc_clk``   3.168       1.363       3.345        1.437
-``u_fe2/u_snap_ram.u_macro/A_CLK``  ``adc_clk``   3.021       1.278       3.197        1.352
-``u_fe3/u_snap_ram.u_macro/A_CLK``  ``adc_clk``   3.057       1.295       3.233        1.368
-``u_fe0/u_snap_ram.u_macro/B_CLK``  ``core_clk``  3.627       1.551       3.627        1.551
-``u_fe1/u_snap_ram.u_macro/B_CLK``  ``core_clk``  3.618       1.544       3.618        1.544
-``u_fe2/u_snap_ram.u_macro/B_CLK``  ``core_clk``  3.408       1.443       3.408        1.443
-``u_fe3/u_snap_ram.u_macro/B_CLK``  ``core_clk``  3.363       1.421       3.363        1.421
-``u_table_key.u_macro/A_CLK``       ``core_clk``  3.120       1.314       3.120        1.314
-``u_table_data.u_macro/A_CLK``      ``core_clk``  3.163       1.328       3.163        1.328
-``u_frame_q.u_macro/A_CLK``         ``core_clk``  3.161       1.328       3.161        1.328
-``u_frame_q.u_macro/B_CLK``         ``host_clk``  3.057       1.283       3.240        1.360
+``u_fe0/u_snap_ram.u_macro/A_CLK``  ``adc_clk``   3.210       1.379       3.491        1.500
+``u_fe1/u_snap_ram.u_macro/A_CLK``  ``adc_clk``   3.234       1.391       3.514        1.512
+``u_fe2/u_snap_ram.u_macro/A_CLK``  ``adc_clk``   3.220       1.364       3.501        1.485
+``u_fe3/u_snap_ram.u_macro/A_CLK``  ``adc_clk``   3.232       1.368       3.513        1.489
+``u_fe0/u_snap_ram.u_macro/B_CLK``  ``core_clk``  3.716       1.591       3.716        1.591
+``u_fe1/u_snap_ram.u_macro/B_CLK``  ``core_clk``  3.757       1.612       3.757        1.612
+``u_fe2/u_snap_ram.u_macro/B_CLK``  ``core_clk``  3.635       1.537       3.635        1.537
+``u_fe3/u_snap_ram.u_macro/B_CLK``  ``core_clk``  3.672       1.551       3.672        1.551
+``u_table_key.u_macro/A_CLK``       ``core_clk``  3.526       1.484       3.526        1.484
+``u_table_data.u_macro/A_CLK``      ``core_clk``  3.536       1.494       3.536        1.494
+``u_frame_q.u_macro/A_CLK``         ``core_clk``  3.531       1.489       3.531        1.489
+``u_frame_q.u_macro/B_CLK``         ``host_clk``  3.180       1.333       3.466        1.456
 ==================================  ============  ==========  ==========  ===========  ===========
 
 Front-end clock pins
@@ -449,61 +451,62 @@ Front-end clock pins
 The arrival at each ``rsu_fe`` clock pin comes from the chip's final database with its parasitics,
 and the block's registers follow it by the latency range of the block's timing view
 (``clock_pins_MODE_CORNER.rpt``). These register ranges rest on the abstract and are estimates. The
-flat figures above are the measured ones. On rsu_chip route 7 they run up to 0.15 ns later at the
-slow corner (0.154 ns for the ``u_fe1`` registers on ``adc_clk`` and 0.148 ns for the ``u_fe0``
-registers on ``core_clk``) and up to 0.04 ns later at the fast corner. The estimate therefore puts
-the slow-corner skew of ``adc_clk`` at 0.594 ns, inside the target, where the flat figure misses it.
+flat figures above are the measured ones. On rsu_chip route 12 the flat figures run up to 0.15 ns
+later at the slow corner (0.153 ns for the ``u_fe1`` registers on ``adc_clk`` and 0.148 ns on
+``core_clk``) and up to 0.04 ns later at the fast corner. The estimate puts the slow-corner skew at
+0.471 ns for ``adc_clk`` and 0.882 ns for ``core_clk``, where the flat figures are 0.510 and
+1.014 ns.
 
 ==================  ========  ==============  ========  ==============
 pin (``func``)      slow, ns  registers, ns   fast, ns  registers, ns
 ==================  ========  ==============  ========  ==============
-``u_fe0/adc_clk``   1.644     2.983 to 3.430  0.714     1.312 to 1.493
-``u_fe1/adc_clk``   1.704     3.043 to 3.490  0.745     1.343 to 1.524
-``u_fe2/adc_clk``   1.557     2.896 to 3.343  0.661     1.258 to 1.440
-``u_fe3/adc_clk``   1.593     2.932 to 3.379  0.677     1.275 to 1.456
-``u_fe0/core_clk``  1.960     3.503 to 3.864  0.857     1.521 to 1.665
-``u_fe1/core_clk``  1.950     3.494 to 3.855  0.851     1.515 to 1.659
-``u_fe2/core_clk``  1.740     3.283 to 3.644  0.749     1.414 to 1.557
-``u_fe3/core_clk``  1.696     3.239 to 3.600  0.727     1.392 to 1.535
+``u_fe0/adc_clk``   1.740     3.084 to 3.530  0.758     1.358 to 1.541
+``u_fe1/adc_clk``   1.764     3.108 to 3.555  0.771     1.371 to 1.553
+``u_fe2/adc_clk``   1.751     3.095 to 3.542  0.744     1.344 to 1.527
+``u_fe3/adc_clk``   1.763     3.107 to 3.554  0.749     1.349 to 1.531
+``u_fe0/core_clk``  2.049     3.592 to 3.952  0.896     1.561 to 1.704
+``u_fe1/core_clk``  2.089     3.633 to 3.993  0.918     1.582 to 1.725
+``u_fe2/core_clk``  1.968     3.511 to 3.872  0.844     1.508 to 1.651
+``u_fe3/core_clk``  2.006     3.549 to 3.909  0.858     1.523 to 1.665
 ==================  ========  ==============  ========  ==============
 
 In ``shift`` the ``core_clk`` pins see the same arrivals as in ``func``, and each ``adc_clk`` pin
-takes the scan clock through the test multiplexer, 0.18 ns later than its ``func`` arrival at the
-slow corner and 0.07 ns later at the fast one.
+takes the scan clock through the test multiplexer, 0.28 ns later than its ``func`` arrival at the
+slow corner and 0.12 ns later at the fast one.
 
 Power
 -----
 
 Idle and full-load standard-cell power come from ``flow/checks/idle_power.py`` on the final netlists
-of rsu_chip route 7 and rsu_fe route 5 (the release run), with the sign-off's parasitics at the
-typical corner. The activity is the sustained workload's, simulated at gate level over the windows
-that the specification's clock gating section defines: one burst period (burst 1, 320.3 us) for full
-load and the 40 us after the window closes for idle. Idle is 11.89% of full load, within the
-specification's 15%. Route 5 gave 13.64% (idle 7.380 mW, full load 54.117 mW) and route 3 16.26%.
-Route 7's trees, with fewer and smaller group buffers, lowered both windows' clock-tree power.
+of rsu_chip route 12 and rsu_fe route 6, with the sign-off's parasitics at the typical corner. The
+activity is the sustained workload's, simulated at gate level over the windows that the
+specification's clock gating section defines: one burst period (burst 1, 320.3 us) for full load and
+the 40 us after the window closes for idle. Idle is 11.09% of full load, within the specification's
+15%. The release run (rsu_chip route 7) gave 11.89% (idle 6.032 mW, full load 50.727 mW), route 5
+13.64% and route 3 16.26%. Since route 8 the top's tree buffers are sized to their loads, which
+lowered both windows' clock-tree power.
 
 ===================================  ===================  ===================
-figure (rsu_chip route 7)            idle                 full load
+figure (rsu_chip route 12)           idle                 full load
 ===================================  ===================  ===================
-standard cells                       6.032 mW             50.727 mW
-internal, switching, leakage         4.357, 1.653, 0.023  34.871, 15.833, 0.023
-clock-tree cells                     4.866 mW (80.7%)     29.283 mW (57.7%)
+standard cells                       4.937 mW             44.522 mW
+internal, switching, leakage         3.496, 1.419, 0.022  29.623, 14.877, 0.022
+clock-tree cells                     3.766 mW (76.3%)     22.992 mW (51.6%)
 SRAMs, outside the figure            0.804 mW             17.107 mW
-pads, outside the figure             6.284 mW             6.309 mW
+pads, outside the figure             6.282 mW             6.307 mW
 ``dp_clk``, ``ctl_clk``              stopped              118.0, 105.0 MHz
 front-end gated adc tree             stopped              32.77 MHz
 ===================================  ===================  ===================
 
-The pad clocks run at 118.0, 32.77 and 50.0 MHz in both windows. Main nets, in toggles per bit and
+The pad clocks run at 118.0, 32.8 and 50.0 MHz in both windows. Main nets, in toggles per bit and
 microsecond (idle, load): ``adc0_data`` 16.2 and 16.3, ``u_fe0/mix_i`` 0 and 16.4, ``sample_data``
 0.02 and 8.9, ``u_array.rotated_re`` 0.01 and 8.1, ``combined_re`` 0.01 and 1.9, ``queue_wr_data`` 0
 and 0.02. On route 3 the idle clock-tree power sat mainly in the top's group buffers on the ungated
 branches (2.1 mW), the ungated core register tree (1.5 mW) and the front ends' delay buffers on their
 ungated adc path (1.0 mW), which rsu_fe route 4's trees no longer have. No breakdown by cell was made
-for route 5 or route 7. The simulation has no delays, so glitch power is not counted, and
-Verilator's activity files count one transition on every net that is high when recording starts
-(0.04 points of the ratio, not corrected).
-
+for later runs. The simulation has no delays, so glitch power is not counted, and Verilator's
+activity files count one transition on every net that is high when recording starts (0.04 points of
+the ratio, not corrected).
 
 Running the checks
 ------------------
@@ -562,46 +565,38 @@ Known misses
 ------------
 
 ``signoff/pending`` holds every open item with its figure, and the runs that it names have their
-records. In short:
+records. In short, for rsu_chip route 12 with rsu_fe route 6 (release 1.1):
 
-- The top on the frozen die has GDS and a full sign-off in both modes (rsu_chip route 7, the release
-  run): DRC with every coverage window, LVS, antenna, IR, gatesim, equivalence, crossings and the
-  clock checks pass, and hold passes in both modes. Three setup endpoints (-0.0757 ns,
-  ``u_array.u_rotate.b_held[4]`` to ``product[29]``), three data inputs of ``u_table_data`` over the
-  SRAM's slew limit (``A_DIN[31]`` at 0.84 ns against 0.595 ns) and seven long-wire buffers over
-  300 fF stay open (run record rsu_chip route 7). A third ECO round reached -0.054 ns in a trial.
-- Since the release, rsu_chip route 8 repairs on the extracted layout with estimates on the nets
-  that it changes, and sizes the tree's buffers to their loads. Its sign-off passes setup
-  (+0.0133 ns) and hold, and misses a removal check in shift mode (-0.0202 ns, ``rst_n`` to
-  ``u_core_reset_sync.first``), ``u_frame_q`` ``A_DIN[18]`` at 0.638 ns of slew and the SRAM output
-  ``u_frame_q`` ``B_DOUT[29]`` at 68.9 fF against 64 fF. The views in this document are still the
-  release run's (run record rsu_chip route 8).
-- Crossings: route 5's stitch ended a scan segment on the adc reset synchronizer's first stage,
-  whose data is a constant and whose crossing is its reset. The stitch takes a flip-flop reset from
-  the reset pad as a first stage since, and route 7 passes.
-- One buffer on a clock net, ``wire13273``, drives nothing on route 7. It costs area and clock power
-  only, and was found in the flat reports' list of drivers without parasitics.
-- Setup on route 3 missed by 0.146 ns at the enable of a fine gate, ``_64974_``, whose launch
-  register sat behind 1.1 ns of balancing buffers; route 5's tree stage puts a fine gate's balancing
-  ahead of its clock pin, and its misses lie elsewhere.
+- The sign-off command gives rsu_fe SIGNOFF PASS and rsu_chip SIGNOFF OPEN. The top's only open item
+  is the command's routing item, which counts the chip's bond pads on TopMetal2 against the Metal5
+  limit for signal routing (a tool row). The own check ``flow/checks/signal_layers.tcl`` stands in
+  for it and finds no routed signal or clock wire above Metal5.
+- Clock insertion and skew, flat at the slow corner: insertion core_clk 4.141 ns and adc_clk
+  3.708 ns against 3.5 ns, skew core_clk 1.014 ns against 0.6 ns (Clock insertion and skew above).
+  At the fast corner both modes pass. Five attempts are recorded (run records rsu_fe route 4,
+  rsu_chip route 6 with trial t1, and rsu_chip route 7 with trials t2 and t3). The front ends' own trees span
+  0.36 ns of core_clk and 0.45 ns of adc_clk latency, the top's regional trees spread its core
+  registers over about 0.7 ns, and a front end's core clock pin is reached after about 1.1 ns of
+  pad, root gate and tap and 0.7 to 1.0 ns of chain. A block with its clock pins moved toward the
+  clock entry has not been tried.
+- The cell count. At ``FIR_TAPS`` = 12 the chip synthesizes to 71,057 logic cells against the
+  requirement's 32,000, which the design review records as a miss.
+- Utilization: 53.498% flat, under the limit of 53.50% by 91 um2. The next change that adds cells at
+  the top, or that moves its placement, can take it over.
+- One pair of strong buffers on a clock net drives nothing: ``wire13687`` feeds only ``wire13686``,
+  whose output has no load (2 x ``sg13g2_buf_16``, 90.7 um2, on a branch of ``clock_root_tap_8``).
+  They first appear in the tree stage's database; which of its steps leaves them was not traced.
+  They cost area and clock power only. Release 1.0 had one such buffer (``wire13273``).
+- The antenna margin step adds a diode where a net's ratio on a layer reads over 90% of the kit's
+  limit, but it cannot choose the layer on which the router joins the diode. On route 12 it spent
+  six diodes on ``u_cmd.from_host``'s ``D`` input (Metal2 ratio 187.8, under the kit's 200). The
+  strict antenna deck finds no gate over the ratio.
 - The ECO, which had stopped with DRT-1231 on an SRAM address pin, routes on gcell rows shifted by
   half a row, because the global router's row line ran through every ``u_frame_q`` pin 10 nm below
   its only access point. The main route has the same exposure and has not stopped so far.
-- Clock insertion and skew, flat at the slow corner on route 7: insertion core_clk 4.012 ns, adc_clk
-  3.644 ns, host_clk 3.212 ns; skew 1.237, 0.763 and 0.243 ns (route 5: 4.519, 4.079 and 3.655 ns).
-  At the fast corner both modes pass. Five attempts are recorded. The front ends' own trees span
-  0.36 ns of core_clk and 0.45 ns of adc_clk latency, the top's regional trees spread its core
-  registers over about 0.7 ns, and a front end's core clock pin is reached after about 1.1 ns of pad,
-  root gate and tap and 0.7 to 1.0 ns of chain (Clock insertion and skew above).
-- Idle power: 11.89% of full load on route 7's final netlists, within 15% (13.64% on route 5); route 3
-  missed at 16.26% (Power).
-- Metal coverage: rsu_fe carries its own fill, and route 7's sign-off DRC passes every rule with
-  its 800 um windows. The block alone stays under the global Metal2 and Metal3 minimum of 35% (31.0%
+- Metal coverage: rsu_fe carries its own fill, and the sign-off DRC passes every rule with its
+  800 um windows. The block alone stays under the global Metal2 and Metal3 minimum of 35% (31.0%
   and 34.2% on route 3's layout), which the top's global figure covers.
-- Utilization: 54.22% flat on route 7 (54.64% on route 5, 53.90% on route 4), which does not round
-  to the specification's 53%. Route 8's sized tree buffers bring it to 53.34%, which meets it.
-- The cell count. At ``FIR_TAPS`` = 12 the chip synthesizes to 71,057 logic cells against the
-  requirement's 32,000, which the design review records as a miss.
 - Mutant survivors at the top: the default draw catches 27 of 30 and 17 of 20 control mutants;
   the second draw (``--seed 2``) 22 of 30 and 16 of 20, under the 85% bar. Each survivor has a
   reason that no bench run reaches it: a 16-bit event counter would need more than 5 s of chip time
@@ -623,9 +618,14 @@ records. In short:
   datapath RTL that has no run record. The chip bench checks the core-side part through the RTL
   assertion in every run.
 - A placement region holds ``host_rx`` and ``cmd`` in front of their receive pads on the east edge
-  (``flow/rsu_chip/host_region.tcl``, rsu_chip route 5), and is released once placement is done.
-  Route 3 placed them 1.3 mm away at the central channel's mouth. The host port paths and the
-  host-to-core crossings of route 5 are not yet compared with route 3's.
+  (``flow/rsu_chip/host_region.tcl``, since rsu_chip route 5), and is released once placement is
+  done. Trial t16 (run record rsu_chip route 12) placed route 12's inputs without it. At placement
+  the host inputs then keep 6.7 ns of setup slack at the slow corner (7.7 ns with the region), and
+  the other host paths and the host-to-core crossings gain under 0.5 ns. The top's cell area falls by
+  40,008 um2 to 655,517 um2 (flat utilization 52.63%), because with the region the placer spreads
+  the core's logic along the whole east column. The flat clock skew then grows to 1.75 ns at the
+  slow corner and misses at the fast corner too, so the region stays until the trees balance the
+  compact placement.
 - Hand-off views. The chip's Liberty view covers ``func`` only. Its arcs on ``host_tx_clk`` count
   from ``host_clk``, and beside the rising-edge arc it carries a falling-edge arc with negative
   delays, because the tool times the forwarded clock as data. The view does not hold the bounds of

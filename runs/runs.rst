@@ -342,3 +342,26 @@ specification's uncertainty; hold before the clock tree is shown for reference o
      - clean (coverage windows pass)
      - 695,525
      - ``rsu_chip_route_11.rst``
+   * - chip t16
+     - rsu_chip
+     - route 12's inputs without the host link region, to GDS and sign-off (trial, not taken: flat
+       skew 1.75 ns, misses at the fast corner); SIGNOFF FAIL on the record only, routing tool row
+       open
+     - +0.171
+     - 0.000
+     - +0.050
+     - 0
+     - clean (coverage windows pass)
+     - 655,517
+     - ``rsu_chip_route_12.rst``
+   * - chip route 12
+     - rsu_chip
+     - ``make signoff`` from a clean clone of 8f860bb, the same layout as route 11; SIGNOFF OPEN (30
+       checks pass; routing tool row open), record passes against route 11's row
+     - +0.1151
+     - 0.000
+     - +0.0179
+     - 0
+     - clean (coverage windows pass)
+     - 695,525
+     - ``rsu_chip_route_12.rst``
