@@ -5,10 +5,11 @@ Route 12 is one ``make signoff`` from a clean clone of commit 8f860bb in an empt
 
     make signoff FE_CPUS=8-11 CHIP_CPUS=8-14 CHIP_THREADS=8
 
-It started at 03:20 and wrote the chip GDS at 06:58 and the top's sign-off report at 07:36, on CPUs 8 to 14, beside trial t16 on CPUs 0 to 7. The
-block's flow ran on 4 threads and the top's on 8, as for route 11. Route 11 ran its block stages at
-7f7f251 and its top at 45ad3a5 in one clone; route 12 runs every stage at one commit, whose flow
-files are those of 45ad3a5.
+It started at 03:20, wrote the chip GDS at 06:58 and the top's sign-off report at 07:36, and ended
+at 08:14 (4 h 54 min with the own checks). It ran on CPUs 8 to 14, beside trial t16 on CPUs 0 to 7.
+The block's flow ran on 4 threads and the top's on 8, as for route 11. Route 11 ran its block
+stages at 7f7f251 and its top at 45ad3a5 in one clone; route 12 runs every stage at one commit,
+whose flow files are those of 45ad3a5.
 
 Same layout as route 11
 -----------------------
@@ -43,10 +44,10 @@ Own checks
 
 The utilization, hold, signal-layer and strict antenna checks ran by hand with ``make -k`` and the
 recipe's targets in a folder of their own once the GDS was written, and the clock, timing, power
-and current checks once the top's sign-off had written its parasitics and drop analysis. The recipe then ran its own
-checks in ``build/own_checks/6_final``; those that had finished when this record was written (flat
-utilization and the clocks) give the same figures.
-Every figure equals route 11's:
+and current checks once the top's sign-off had written its parasitics and drop analysis. The
+recipe then ran its own checks in ``build/own_checks/6_final`` and gave the same figures, and it
+exited with status 2 because the clock check missed as listed below; every other step passed. Every
+figure equals route 11's:
 
 - flat utilization 53.498% (the check prints 53.50; pass);
 - clocks at the slow corner: insertion adc_clk 3.708 ns, core_clk 4.141 ns, host_clk 3.391 ns;
@@ -75,10 +76,12 @@ Findings
   unused SRAM data outputs, 53 input ports, 11 output pads' bond pad pins and this buffer.
 - The 64 long-wire buffers between the snapshot read multiplexer's NANDs in the channel and the
   ``sample_data`` register are two on each of the 32 nets: a ``sg13g2_buf_8`` in the channel and
-  one east of the east front-end column, at x = 2,019 to 2,044 um. The register stands with its
-  loads at x = 2,221 to 2,439 um. Each net crosses ``u_fe0`` or ``u_fe2`` (x = 1,214 to 1,974 um),
-  where no cell can stand, so two buffers a net is the least that the wire's length allows. Route
-  11's record says that these nets run north from the channel; they run east.
+  one east of the east front-end column, at x = 2,015 to 2,040 um (final database). The register
+  stands with its loads at x = 2,205 to 2,382 um. No buffer on these nets stands between x = 1,214
+  and 1,974 um, the east column of front ends, which each net crosses with about 850 um of wire, and
+  repair put one buffer on each side of it. Moving the register toward the channel would move the
+  long wires to its output, which feeds four to six loads beside it. Route 11's record says that these nets run north from the channel;
+  they run east.
 
 Left open
 ---------
