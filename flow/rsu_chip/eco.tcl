@@ -300,6 +300,46 @@ dict for {net entry} $long_nets {
 # u_frame_q B_ADDR[4] left its hold check at -0.014 ns once routed.
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.5
 
+# diodes on front-end inputs
+# A buffer that repair puts ahead of a front-end input starts a new net to the
+# pin, without the diode that flow/rsu_chip/antenna_cells.tcl gave the old
+# one, and the block's abstract shows the router no gate there. On rsu_chip
+# route 13 such a net reached u_fe1's adc_data[2] on Metal3, and the strict
+# deck found the hold cell behind that pin at a ratio of 1560.6. Every
+# front-end input net without a diode gets one in front of its pin.
+source $::env(CHIP_FLOW)/clock_arrivals.tcl
+source $::env(CHIP_FLOW)/clock_hang.tcl
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set fe_diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rsu_fe"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set protected 0
+    foreach pin [$net getITerms] {
+      if {[[[$pin getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        set protected 1
+      }
+    }
+    if {$protected} {
+      continue
+    }
+    lassign [pin_front $iterm] x y
+    set diode [odb::dbInst_create $block $diode_master eco_antenna_${round}_$fe_diodes]
+    $diode setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    puts "eco: diode [$diode getName] on [$net getName] before [$inst getName]/[[$iterm getMTerm] getName]"
+    incr fe_diodes
+  }
+}
+puts "eco: $fe_diodes front-end input nets given a diode"
+
 # new and resized cells to legal sites
 # The legalizer may shift cells around the new ones. With every other cell
 # held in place, a hold buffer in the functional round on rsu_chip route 8's
