@@ -149,12 +149,15 @@ Commands
      - 6
      - {mask[7:4], index[3:0]}, coefficient in data[15:0]
      - writes the shadow coefficient ``index`` of every element whose mask bit is set, reply header
-       after all those writes
+       after all those writes. Mask bit e (argument bit 4 + e) selects the element on ``adc0_data``
+       for e = 0 up to ``adc3_data`` for e = 3. Index k is h[k] of the FIR sum (specification,
+       section FIR).
    * - 0x04
      - ``COMMIT_COEF``
      - 2
      - {4'b0, mask[3:0]}
-     - switches the banks of every masked element, reply header after each has switched
+     - switches the banks of every masked element, reply header after each has switched. Mask bit e
+       (argument bit e) selects the element as for ``LOAD_COEF``.
    * - 0x05
      - ``RESET``
      - 2
@@ -194,6 +197,9 @@ queue. A reply waits behind a frame report that is being written, at most one lo
 1.2 ms), and behind a full queue. While a command is unanswered, the first further packet that ends is
 answered with code 4 after the pending reply, and later ones are dropped without a reply or count
 until that error reply is written.
+For this rule, a packet whose last nibble is sampled at or after the first ``host_clk`` edge after
+control edge P + 1, P being the commit of the pending reply, finds the command answered. A frame
+report counts as being written from the decoding of its length byte until it is committed or dropped.
 
 Transmit
 ~~~~~~~~
@@ -291,7 +297,8 @@ listed read 0 and ignore writes.
      - 0
      - same bits as ``IRQ_STATUS``
 
-A write of any value to a counter (RW1) clears it. Counters stop at 0xFFFF. STATUS bits 0 and 2 are
+A write of any value to a counter (RW1) clears it. The RW1 counters stop at 0xFFFF. ``TICKS`` and
+``WINDOWS`` wrap. STATUS bits 0 and 2 are
 the window and the run enable after their synchronizers. ``search_en`` = 0 stops new declarations
 and lets a frame in progress finish. The time stamp of a frame is {window count[15:0], tick
 count[15:0]}, the low halves of ``WINDOWS`` and ``TICKS`` at the declaration.
@@ -329,7 +336,8 @@ word   content
    * - level
      - real part of R_00 shifted right by 18, saturated to 65,535
    * - angle1 to angle3
-     - phase of element e against element 0, 16-bit binary angle (65,536 is one turn)
+     - phase of element e against element 0, 16-bit binary angle (65,536 is one turn), undefined
+       when R_e0 (specification, section array) is 0, as with no signal on element e or element 0
    * - table index, count
      - the entry and its count after the update. For a full table the index is the hash h and the
        count 0. For a CRC-error frame both are 0.
@@ -384,13 +392,15 @@ Requests that meet
        update goes first.
    * - ``frame_q`` write side
      - frame report and command reply
-     - Packets never interleave. A reply waits for a report being written, and a report that starts
-       during a reply waits for it (at most five cycles, its fields are held). When both are ready
-       in the same cycle the report goes first.
+     - Packets never interleave. A reply waits for a report being written, from the decoding of its
+       length byte until it is committed or dropped, and a report that starts during a reply waits
+       for it (at most five cycles, its fields are held). When both are ready in the same cycle the
+       report goes first.
    * - ``frame_q`` room
      - report or reply and a full queue
-     - A report needs 22 free words at its start, else it is dropped whole (``Q_DROPPED`` + 1,
-       counters and table still updated). A reply waits for room.
+     - A report needs 22 free words of the queue's 512 at its start, else it is dropped whole
+       (``Q_DROPPED`` + 1, counters and table still updated). A reply waits until the words in use
+       plus its length are at most 512.
    * - ``frame_q`` pointers
      - write and read on one word
      - cannot meet. The core publishes a binary write pointer only after a whole packet, holds it
@@ -450,20 +460,29 @@ Resets
      - The datapath is then cleared as by ``RESET`` 0x02, so a frame in progress is dropped without a
        report or count. The reply follows, and the next command is accepted at once.
    * - datapath, ``RESET`` 0x02
-     - ``snap_seq``, ``acq``, ``array`` and ``demod`` are held clear for 16 core cycles. A frame in
-       progress is dropped, its report is rolled back and nothing is counted.
+     - ``snap_seq``, ``acq``, ``array`` and ``demod`` are held clear for 16 core cycles. A frame whose
+       demodulation has not ended before the clear starts is dropped, its report is rolled back and
+       nothing is counted. Once the demodulator has ended a frame, its report, count and table update
+       stand, except that a frame aborted before its report started is not counted when the clear
+       starts on the edge after its end.
      - The read count is at the synchronized write count and the search starts there. The reply
-       follows. A burst still arriving then can be found again from its remaining preamble or data,
-       and such a frame ends without its flag or length and counts in ``ABORTED`` (about 190 us
-       later for a burst of L = 16).
+       follows. A burst still arriving then can be found again from its remaining preamble or data.
+       Found in its data, the frame as a rule ends without a flag or length and counts in
+       ``ABORTED`` (about 190 us later for a burst of L = 16). Where the rest of the burst holds a
+       0x7E followed by a byte of 4 to 64, the frame is decoded at that length and reported with a
+       CRC error, and it can keep the datapath busy for up to 544 bits. The same holds after
+       ``RESET`` 0x01, or when the window opens or ``search_en`` is set during a burst.
    * - host link, ``RESET`` 0x04
      - If the last nibble of the command is sampled at edge E, ``host_rx`` ignores the link at the
-       32 edges E + 2 to E + 33. ``host_tx_valid`` and ``host_tx_data`` are 0 from edge E + 3, so a
-       packet being sent is cut short.
+       32 edges E + 2 to E + 33. ``host_tx_valid`` and ``host_tx_data`` change to 0 at edge E + 3, so
+       the host samples 0 from edge E + 4 and a packet being sent is cut short.
      - The first nibble of a new packet may be sampled at edge E + 34. Every packet published
        before the link reset ended is discarded. The reply is queued when the link reset has ended,
        behind a report that is being written, and is sent after the discarded packets have been
        stepped over at one word a cycle.
+       The ``RESET`` does not count as unanswered for a packet that follows it, and such a packet is
+       answered after the ``RESET``'s reply. A packet that spans E + 34 is taken from its nibble at
+       E + 34 on.
 
 A host-link ``RESET`` is recognized by ``host_rx`` itself when its packet ends, so its timing does not
 depend on the core clock. A host-link ``RESET`` that ends while another command is unanswered is an

@@ -187,8 +187,9 @@ Clocks and modes
      - 40.0 ns (25 MHz)
      - every register
 
-The three source clocks are mutually asynchronous. Decimated rates are clock enables and never
-divided clocks. The modes are ``func`` and ``shift``. In ``shift`` the pad ``test_mode`` = 1 selects
+The three source clocks are mutually asynchronous. Each clock stays within 1% of its nominal
+frequency. Decimated rates are clock enables and never divided clocks. The modes are ``func`` and
+``shift``. In ``shift`` the pad ``test_mode`` = 1 selects
 ``core_clk`` into the ADC and host trees, forces the root clock gates on and takes each reset straight
 from the pad. The clock gates that synthesis adds to register banks open while ``scan_en`` = 1, so
 that every register shifts; in capture (``scan_en`` = 0) each bank keeps its functional enable, as
@@ -382,13 +383,14 @@ acq
 ~~~
 
 ``acq`` estimates the frequency from the squared signal at lag 1. For an element sample x (16-bit I
-and Q) it forms x' = x >> 4 (12 bits) and
+and Q) it forms x' = x >> 4 (12 bits), the square y and the power p, both rounded half up, and the
+lag products z and q:
 
 .. code-block:: text
 
-   y = x'^2 = ( (I'^2 - Q'^2) >> 8, (2 I' Q') >> 8 ), saturated to 16 bits
+   y = x'^2 = ( (I'^2 - Q'^2 + 2^7) >> 8, (2 I' Q' + 2^7) >> 8 ), saturated to 16 bits
 
-   p = (I'^2 + Q'^2) >> 8
+   p = (I'^2 + Q'^2 + 2^7) >> 8
 
    z[n] = y[n] conj(y[n-1]),   q[n] = p[n] p[n-1]
 
@@ -399,9 +401,9 @@ w = arg(-Z) / 2. The unambiguous range is plus or minus 1.024 MHz.
 
 This holds for unfiltered samples. The front end smooths every chip transition, and the products
 that span a transition then pull the estimate toward zero by an amount that depends on the
-decimation phase. In the model at 232 kHz (3,712 LSB) the estimate lies between 1,828 and 3,317 LSB
-over the alignments of the offsets case, up to 118 kHz short. The residual offset turns a chip by
-at most about 43 degrees and decoding holds, but the reported frequency is a coarse figure.
+decimation phase. The model's error against the true offset is listed in the test cases'
+description, section Tolerances. At 12 dB and above the residual offset turns a chip by less than
+50 degrees and decoding holds, but the reported frequency is a coarse figure.
 
 A lag-8 estimator cancels on runs of FM0 ones. With chips of four samples a run of one tone lasts
 eight samples, and a window of eight samples that starts k samples into such a run
@@ -463,7 +465,8 @@ demod
 ~~~~~
 
 The chip metric uses matched filters of four samples for tone A (+1.024 MHz) and tone B
-(-1.024 MHz). Because the tones are a quarter of the sample rate the filters are adders:
+(-1.024 MHz). They start at the first sample of pass 2, with c[n] = 0 before it.
+Because the tones are a quarter of the sample rate the filters are adders:
 
 .. code-block:: text
 
@@ -493,6 +496,8 @@ never saturate and the add-compare-select is one cycle. Because the branch value
 chips, both states choose the same predecessor except on a tie. Survivors are kept by register
 exchange over 16 bits, which fixes the decoding delay at 16 bits, and the rest of a frame is taken
 from the better survivor once the frame length is known.
+Before the frame length is known, each decided bit is the oldest bit of the survivor with the larger
+metric (state +1 on a tie).
 
 Frame format and CRC
 ~~~~~~~~~~~~~~~~~~~~
@@ -741,8 +746,10 @@ count, and no sample or word is seen twice.
      - ``dp_clear`` for 16 core cycles: ``snap_seq``, ``acq``, ``array`` and ``demod`` state. The
        read count moves to the synchronized write count.
      - registers, table, counters, queue
-     - a frame in progress is dropped with its report rolled back and not counted. ``frame_busy``
-       falls, so the front ends drain and stop if nothing else holds them.
+     - a frame whose demodulation has not ended before the clear starts is dropped with its report
+       rolled back and not counted. Once the demodulator has ended a frame, its report, count and
+       table update stand (interface specification, section Resets). ``frame_busy`` falls, so the
+       front ends drain and stop if nothing else holds them.
    * - host link (``RESET`` 0x04)
      - ``host_rx`` and ``host_tx`` state for exactly 32 ``host_clk`` cycles, counted outside that
        reset
