@@ -186,14 +186,15 @@ code    cause
 3       ``LOAD_COEF`` with mask 0 or index of ``FIR_HALF`` or more, ``COMMIT_COEF`` with
         mask 0 or a nonzero upper nibble, ``RESET`` with an argument other than 0x01, 0x02
         or 0x04
-4       the packet ended while the previous command was unanswered
+4       the packet ended while an earlier command was unanswered (never a host-link ``RESET``)
 ======  ==================================================================================
 
 The host keeps one command outstanding. A command is answered when its reply has been written to the
 queue. A reply waits behind a frame report that is being written, at most one longest frame (about
 1.2 ms), and behind a full queue. While a command is unanswered, the first further packet that ends is
 answered with code 4 after the pending reply, and later ones are dropped without a reply or count
-until that error reply is written.
+until that error reply is written. A host-link ``RESET`` is the exception, as described under
+Resets.
 
 Transmit
 ~~~~~~~~
@@ -461,13 +462,25 @@ Resets
        32 edges E + 2 to E + 33. ``host_tx_valid`` and ``host_tx_data`` are 0 from edge E + 3, so a
        packet being sent is cut short.
      - The first nibble of a new packet may be sampled at edge E + 34. Every packet published
-       before the link reset ended is discarded. The reply is queued when the link reset has ended,
-       behind a report that is being written, and is sent after the discarded packets have been
-       stepped over at one word a cycle.
+       before the link reset ended is discarded, and the discarded packets are stepped over at one
+       word a cycle after it has ended. A command still unanswered then keeps its place, and its
+       reply is written when it finds room. The reset's own reply is queued after that reply and
+       after the code-4 error reply, if one is held, and it waits behind a report that is being
+       written.
 
 A host-link ``RESET`` is recognized by ``host_rx`` itself when its packet ends, so its timing does not
-depend on the core clock. A host-link ``RESET`` that ends while another command is unanswered is an
-overrun (code 4) and resets nothing.
+depend on the core clock. It acts whenever its packet ends, also while another command is unanswered
+or a code-4 error is held, and it is never an overrun. Registers keep their values, ``CTRL``
+included. A ``RESET`` that ends while the reply of an earlier one is still held back shares that
+reply.
+
+The host-link ``RESET`` is also the way back when ``CTRL.tx_enable`` = 0 hides the replies, for
+example when a reply waits for room that only the transmitter can free. The host sends the ``RESET``
+and, at least 10 us after its last nibble, a ``WRITE_REG`` that sets ``CTRL.tx_enable``. The wait
+grows by the rest of any frame being decoded (at most about 1.2 ms), because a reply waits behind its
+report. The host then receives, in order, the reply that was waiting, the code-4 error reply if one
+was held, the reply of the ``RESET`` and that of the ``CTRL`` write. A ``CTRL`` write that ends
+earlier is refused as an overrun, and the host then sends both packets again.
 
 Latencies
 ---------

@@ -24,7 +24,10 @@ module host_rx (
   logic link_reset_packet;
   logic done_sync;
   logic holding_busy;
+  logic refused;
   logic overrun_pending;
+  logic reset_owed;
+  logic reset_answer;
   logic [7:0] overrun_opcode;
   logic [4:0] clear_count;
 
@@ -85,6 +88,7 @@ module host_rx (
   assign packet_end = in_packet && !valid_in && !link_clear;
   assign link_reset_packet = !high_nibble && byte_count == 3'd2 && packet_bytes[15:0] == 16'h0405;
   assign holding_busy = command_toggle != done_sync;
+  assign refused = holding_busy || reset_owed;
 
   // command holding register, kept through a link reset
   always_ff @(posedge clk or negedge rst_n) begin
@@ -97,7 +101,7 @@ module host_rx (
       overrun_pending <= 1'b0;
       overrun_opcode <= '0;
     end else begin
-      if (packet_end && holding_busy) begin
+      if (packet_end && !link_reset_packet && refused) begin
         if (!overrun_pending) begin
           overrun_pending <= 1'b1;
           overrun_opcode <= byte_count == 3'd0 ? 8'h00 : packet_bytes[7:0];
@@ -109,7 +113,7 @@ module host_rx (
         command_odd <= 1'b0;
         command_overrun <= 1'b1;
         overrun_pending <= 1'b0;
-        if (packet_end) begin
+        if (packet_end && !link_reset_packet) begin
           overrun_pending <= 1'b1;
           overrun_opcode <= byte_count == 3'd0 ? 8'h00 : packet_bytes[7:0];
         end
@@ -124,21 +128,35 @@ module host_rx (
   end
 
   // link reset, counted outside the cleared logic
+  // A link reset acts while a command is unanswered, since only its flush frees room for a reply
+  // that waits with tx_enable = 0. Its own reply is requested once the commands held before it are
+  // answered, so it follows their replies.
+  assign reset_answer = (link_clear ? clear_count == 5'd0 : reset_owed)
+                     && !holding_busy && !overrun_pending;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_clear <= 1'b0;
       clear_count <= '0;
+      reset_owed <= 1'b0;
       link_done_toggle <= 1'b0;
-    end else if (link_clear) begin
-      if (clear_count == 5'd0) begin
-        link_clear <= 1'b0;
-        link_done_toggle <= !link_done_toggle;
-      end else begin
-        clear_count <= clear_count - 5'd1;
+    end else begin
+      if (link_clear) begin
+        if (clear_count == 5'd0) begin
+          link_clear <= 1'b0;
+          reset_owed <= 1'b1;
+        end else begin
+          clear_count <= clear_count - 5'd1;
+        end
+      end else if (packet_end && link_reset_packet) begin
+        link_clear <= 1'b1;
+        clear_count <= 5'd31;
       end
-    end else if (packet_end && link_reset_packet && !holding_busy && !overrun_pending) begin
-      link_clear <= 1'b1;
-      clear_count <= 5'd31;
+
+      if (reset_answer) begin
+        reset_owed <= 1'b0;
+        link_done_toggle <= !link_done_toggle;
+      end
     end
   end
 

@@ -75,8 +75,9 @@ module host_tx (
   assign rd_addr = read_pointer[8:0];
 
   // read pointer and flush
-  // after a link reset the pointer steps one word a cycle to the flush target, so the
-  // gray copy seen by the writer never jumps
+  // once a link reset has ended the pointer steps one word a cycle to the flush target, so the
+  // gray copy seen by the writer never jumps, and a reply that waits for room is published after
+  // the target is taken
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
@@ -90,7 +91,7 @@ module host_tx (
       end else if (flushing && read_pointer == flush_target) begin
         flushing <= 1'b0;
       end
-      if ((flushing && read_pointer != flush_target) || fetch) begin
+      if ((flushing && !link_clear && read_pointer != flush_target) || fetch) begin
         read_pointer <= read_pointer + 10'd1;
       end
       read_gray <= read_pointer ^ (read_pointer >> 1);
