@@ -334,11 +334,14 @@ word   content
      - the entry and its count after the update. For a full table the index is the hash h and the
        count 0. For a CRC-error frame both are 0.
    * - replay samples
-     - time samples read in pass 2 from its first sample until the read count first equals the
-       write count, saturating at 0xFFFF
+     - time samples read in pass 2 from its first sample until catch-up, saturating at 0xFFFF.
+       Pass 2 reads one time sample every 12 core cycles, and catch-up is the first read whose
+       12 cycles end with the read count equal to the write count. A frame that ends before
+       catch-up reports the samples read until its end.
    * - replay cycles
-     - core cycles over the same span, saturating at 0xFFFF. Replay cycles divided by four times
-       replay samples is 3.0.
+     - core cycles over the same span, saturating at 0xFFFF. For a frame that reaches catch-up they
+       are exactly 12 times replay samples, so replay cycles divided by four times replay samples
+       is 3.0.
 
 The benches compare frequency, angles and level with the limits in the test cases' description,
 section Tolerances. Payload, status and table fields are exact.

@@ -611,6 +611,12 @@ The backlog includes the 1.5 samples written during acquisition. The chip bench 
 ``replay_cycles / (4 x replay_samples)`` from the reports (3.0 cycles an element sample by
 construction).
 
+When the K blocks that declared a burst lie in its preamble, its frame ends after catch-up. The
+shortest frame (L = 4) then ends at least 512 + 16 K samples after the replay start, which is 752 at
+K = 15 against fewer than 600 to catch-up. A frame whose flag is found in noise early in pass 2 can
+end first, and its report then gives the replay figures up to its end (interface specification,
+Frame reports).
+
 Tables and queue
 ----------------
 

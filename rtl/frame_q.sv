@@ -79,8 +79,6 @@ module frame_q (
   logic [15:0] field_angle2;
   logic [15:0] field_angle3;
   logic [15:0] field_level;
-  logic [15:0] field_replay_cycles;
-  logic [15:0] field_replay_samples;
   logic length_seen;
   logic [7:0] length_byte;
   logic [31:0] pack_word;
@@ -144,8 +142,6 @@ module frame_q (
       field_angle2 <= '0;
       field_angle3 <= '0;
       field_level <= '0;
-      field_replay_cycles <= '0;
-      field_replay_samples <= '0;
       length_seen <= 1'b0;
       length_byte <= '0;
       pack_word <= '0;
@@ -172,8 +168,6 @@ module frame_q (
         field_angle2 <= frm_angle2;
         field_angle3 <= frm_angle3;
         field_level <= frm_level;
-        field_replay_cycles <= frm_replay_cycles;
-        field_replay_samples <= frm_replay_samples;
       end
       if (frm_end) begin
         report_ended <= 1'b1;
@@ -230,7 +224,9 @@ module frame_q (
       3'd2: header_word = {field_freq, field_level};
       3'd3: header_word = {field_angle2, field_angle1};
       3'd4: header_word = {table_index, table_count, field_angle3};
-      default: header_word = {field_replay_cycles, field_replay_samples};
+      // snap_seq holds the replay figures until its next pass 2, which cannot start before this
+      // header is written, since even a datapath reset leaves a new search and pass 1 to run first
+      default: header_word = {frm_replay_cycles, frm_replay_samples};
     endcase
   end
 

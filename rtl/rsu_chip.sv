@@ -480,7 +480,6 @@ module rsu_chip (
     .nco_ready         (nco_ready),
     .train_done        (train_done),
     .rotate_first      (rotate_first),
-    .frm_start         (frm_start),
     .frm_end           (frm_end),
     .frm_done          (frm_done),
     .abort_request     (abort_request),

@@ -31,7 +31,6 @@ module snap_seq (
   input  logic        nco_ready,
   input  logic        train_done,
   input  logic        rotate_first,
-  input  logic        frm_start,
   input  logic        frm_end,
   input  logic        frm_done,
   output logic        abort_request,
@@ -322,7 +321,7 @@ module snap_seq (
           frm_replay_samples <= frm_replay_samples + 16'd1;
           samples_full <= frm_replay_samples == 16'hFFFE;
         end
-        if ((slot_free && !available) || frm_start || state != COMBINE) begin
+        if ((slot_free && !available) || state != COMBINE) begin
           replay_active <= 1'b0;
         end
       end
