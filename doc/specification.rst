@@ -494,6 +494,17 @@ chips, both states choose the same predecessor except on a tie. Survivors are ke
 exchange over 16 bits, which fixes the decoding delay at 16 bits, and the rest of a frame is taken
 from the better survivor once the frame length is known.
 
+Decoding starts with the first chip of pass 2, chip j being d at sample 4j plus the chosen phase.
+Because the phase is known only after sample 63, the branch values of the first 64 samples are held
+in four banks of 16, one for each phase. Chips 16 to 31 then go into the bank of the phase that
+differs from the chosen one in its lowest bit, and chip 32 into a register of its own, so 65 values
+of 9 bits (585 flip-flops) are held. Once chip 32 has given the pairing, the held chips 0 to 32 enter
+the trellis at one a cycle, and from chip 33 on each chip enters as it is formed. The replay takes
+33 cycles and chip 33 is formed at least 48 cycles after chip 32, since time samples are at least
+12 cycles apart. The first bit starts at chip 0, or at chip 1 when bits start at odd chips, in
+which case chip 0 ends a bit that began before pass 2 and is not decoded. Decoded bits are counted
+from the first bit.
+
 Frame format and CRC
 ~~~~~~~~~~~~~~~~~~~~
 

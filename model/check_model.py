@@ -235,12 +235,32 @@ def check_frame():
     check(model.crc16_x25(b"123456789") == 0x906E, "CRC-16/X-25 check value 0x906E")
 
 
+# frame declared late in its preamble
+
+def check_late_declaration():
+    generator = np.random.default_rng(11)
+    payload = [int(v) for v in generator.integers(0, 256, 6)]
+    adc, lead = burst_adc(model.frame_bits(payload), -200e3, 18.0, seed=12)
+    elements, invalid = front_end(adc)
+    burst_first = lead // 8 - invalid
+    decoded = []
+    for start_bit in range(14, 27):
+        acquisition = model.Acquisition(elements)
+        frames = model.receive(elements, acquisition, burst_first + 8 * start_bit)
+        good = bool(frames) and frames[0].status == model.STATUS_GOOD and frames[0].payload == payload
+        if good:
+            decoded.append(start_bit)
+    print(f"search started at preamble bits 14 to 26: frame decoded at bits {decoded}")
+    check(decoded == list(range(14, 27)), "frame decoded when the search starts late in the preamble")
+
+
 def main():
     check_front_end()
     check_widths()
     check_estimator()
     check_detection()
     check_frame()
+    check_late_declaration()
     if failures:
         print(f"{len(failures)} checks failed")
         sys.exit(1)

@@ -509,9 +509,8 @@ def demodulate(d, frame):
         if signs[j] != signs[j - 1]:
             changes[j % 2] += 1
     parity = 0 if changes[0] >= changes[1] else 1
-    start_chip = first_chip + PAIRING_CHIPS + 1
-    if start_chip % 2 != parity:
-        start_chip += 1
+    # decoding starts at the first whole bit of pass 2
+    start_chip = parity
     frame.timing_phase = phase
     frame.bit_parity = parity
 

@@ -278,7 +278,7 @@ module demod (
   logic [4:0] changes_even;
   logic [4:0] changes_odd;
   logic pairing_known;
-  logic [10:0] start_chip;
+  logic bit_parity;
   logic [10:0] bit_chip;
   logic [10:0] current_chip;
 
@@ -288,7 +288,7 @@ module demod (
       changes_even <= '0;
       changes_odd <= '0;
       pairing_known <= 1'b0;
-      start_chip <= '0;
+      bit_parity <= 1'b0;
     end else if (dp_clear || (take && combined_first)) begin
       changes_even <= '0;
       changes_odd <= '0;
@@ -305,41 +305,127 @@ module demod (
       // a bit starts at the boundary parity with more changes, ties to even
       if (chip_index == 11'd32) begin
         pairing_known <= 1'b1;
-        start_chip <= changes_even + 5'(chip_sign != last_sign) >= changes_odd ? 11'd34 : 11'd33;
+        bit_parity <= changes_even + 5'(chip_sign != last_sign) < changes_odd;
       end
     end
   end
 
-  // trellis input: chip pairs from the start chip on
+  // held chips: the first 64 samples by phase, chips 16 to 31 in the bank of another phase, chip 32
+  logic signed [8:0] phase_bank [4][16];
+  logic signed [8:0] chip_last;
+  logic [1:0] later_bank;
+  logic [3:0] bank_shift;
+
+  assign later_bank = {phase[1], ~phase[0]};
+
+  // replay of chips 0 to 32 at one a cycle once the pairing is known
+  logic replay_clear;
+  logic replay_begin;
+  logic replay_valid;
+  logic [5:0] replay_index;
+  logic [1:0] replay_bank;
+  logic [1:0] replay_bank_next;
+  logic signed [8:0] replay_branch;
+
+  assign replay_clear = dp_clear || !active || (take && combined_first);
+  assign replay_begin = chip_valid && chip_index == 11'd32;
+  assign replay_bank = replay_index[4] ? later_bank : phase;
+  assign replay_bank_next = replay_index >= 6'd15 ? later_bank : phase;
+  assign replay_branch = replay_index[5] ? chip_last : phase_bank[replay_bank][0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_valid <= 1'b0;
+      replay_index <= '0;
+    end else if (replay_clear) begin
+      replay_valid <= 1'b0;
+      replay_index <= '0;
+    end else if (replay_begin) begin
+      replay_valid <= 1'b1;
+      replay_index <= '0;
+    end else if (replay_valid) begin
+      replay_valid <= !replay_index[5];
+      replay_index <= replay_index + 6'd1;
+    end
+  end
+
+  // bank shifts are decided a cycle ahead, so that each bank's enable comes from a register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_shift <= '0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_shift[bank] <= (stage[5] && sample_index < 13'd64 && sample_index[1:0] == 2'(bank))
+          || (stage[5] && timing_known && chip_offset[1:0] == 2'd0 && chip_offset[12:6] == 7'd1
+            && later_bank == 2'(bank))
+          || (!replay_clear && replay_begin && phase == 2'(bank))
+          || (!replay_clear && replay_valid && replay_index < 6'd31 && replay_bank_next == 2'(bank));
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int entry = 0; entry < 16; entry++) begin
+          phase_bank[bank][entry] <= '0;
+        end
+      end
+      chip_last <= '0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (bank_shift[bank]) begin
+          for (int entry = 0; entry < 15; entry++) begin
+            phase_bank[bank][entry] <= phase_bank[bank][entry + 1];
+          end
+          phase_bank[bank][15] <= chip_branch;
+        end
+      end
+      if (replay_begin) begin
+        chip_last <= chip_branch;
+      end
+    end
+  end
+
+  // trellis input: held chips, then live chips from chip 33 on, in pairs from the bit parity
+  logic feed_valid;
+  logic feed_odd;
+  logic signed [8:0] feed_branch;
   logic trellis_step;
   logic signed [8:0] branch_held;
+  logic signed [8:0] branch_second;
   logic trellis_clear;
   logic flush;
   logic decoded_valid;
   logic decoded_bit;
 
+  assign feed_valid = replay_valid ? !(replay_index == 6'd0 && bit_parity)
+    : chip_valid && pairing_known && chip_index > 11'd32;
+  assign feed_odd = replay_valid ? replay_index[0] : chip_index[0];
+  assign feed_branch = replay_valid ? replay_branch : chip_branch;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trellis_step <= 1'b0;
       branch_held <= '0;
+      branch_second <= '0;
     end else begin
       trellis_step <= 1'b0;
-      if (chip_valid && pairing_known && !flush && chip_index >= start_chip) begin
-        if (chip_index[0] == start_chip[0]) begin
-          branch_held <= chip_branch;
+      if (feed_valid && !flush) begin
+        if (feed_odd == bit_parity) begin
+          branch_held <= feed_branch;
         end else begin
           trellis_step <= 1'b1;
         end
       end
+      branch_second <= feed_branch;
     end
   end
 
-  logic signed [8:0] branch_second;
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      branch_second <= '0;
-    end else begin
-      branch_second <= chip_branch;
+  // chip 33 comes 48 cycles or more after chip 32, so the 33 cycles of replay end before it
+  always @(posedge clk) begin
+    if (rst_n && replay_valid) begin
+      assert (!chip_valid) else $error("chip replay meets a live chip");
     end
   end
 
@@ -477,7 +563,7 @@ module demod (
   logic flag_missing;
   logic length_bad;
   logic crc_done;
-  assign current_chip = bit_chip == 11'd0 ? start_chip : bit_chip;
+  assign current_chip = bit_chip == 11'd0 ? 11'(bit_parity) : bit_chip;
   assign flag_missing = state == HUNT && decoded_valid && next_window != 8'h7E && current_chip >= 11'd192;
   assign length_bad = state == LENGTH && decoded_valid && bit_count == 10'd7
     && (next_window < 8'd4 || next_window > 8'd64);
