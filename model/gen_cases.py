@@ -451,6 +451,15 @@ def scenario_collide(generator):
     return bursts, [2048] * len(bursts), model.DEFAULT_THRESHOLD
 
 
+def scenario_replay(generator):
+    bursts = []
+    for number in range(2):
+        identifier = int(generator.integers(1, 1 << 32))
+        bursts.append(Burst(random_payload(generator, 6, identifier), generator.uniform(-150e3, 150e3),
+                            array_angles(generator, generator.uniform(-60, 60)), 20.0))
+    return bursts, [2048] * len(bursts), model.DEFAULT_THRESHOLD
+
+
 OFFSETS_THRESHOLD = 6
 SCENARIOS = (
     ("workload", scenario_workload, 101),
@@ -458,6 +467,7 @@ SCENARIOS = (
     ("offsets", scenario_offsets, 103),
     ("tone", scenario_tone, 104),
     ("collide", scenario_collide, 105),
+    ("replay", scenario_replay, 106),
 )
 
 
