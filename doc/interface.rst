@@ -413,6 +413,12 @@ Requests that meet
      - cannot meet. The Gray count advances one ADC cycle after the write that it covers and the
        core reads only below the synchronized count. The oldest sample in use is at most 448 behind
        the write count (overrun abort), 64 short of the word being overwritten.
+   * - front ends
+     - end of the drain and a declaration
+     - The run enable falls only once the search has stopped without a declaration (specification,
+       section Front-end latency and drain). Wherever ``uplink_win`` falls against a burst, the
+       burst is either not declared, with no report and ``ABORTED`` unchanged, or declared while the
+       front ends run and decoded from an unbroken stream.
    * - counters
      - ``WRITE_REG`` clear and an increment in the same cycle
      - cleared, then incremented, so the counter reads 1

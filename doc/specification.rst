@@ -350,12 +350,37 @@ four elements by the same multiple of 90 degrees, which changes no angle.
 
 The sample at the centre of an output's impulse response is 17.5 + 4 (``FIR_TAPS`` - 1) samples older
 than its newest sample (the CIC response spans 36 samples). It reaches the Gray count 81.5 ADC cycles
-after the pins at 12 taps and 129.5 at 24. The run enable is held for a drain after its last cause
-falls, and the drain must also cover a preamble declared on those samples. That takes another
-28 core cycles from the Gray count to the declaration (about 8 ADC cycles, see the acquisition
-budget) and up to 4 ADC cycles for the frame-busy flag to return. The window synchronizer gives about
-3 cycles back, so at 24 taps the drain must be at least 129.5 + 8 + 4 - 3 = 138.5 cycles. It is 160
-ADC cycles (4.9 us), which leaves 21 cycles at 24 taps and 69 at 12.
+after the pins at 12 taps and 129.5 at 24. The run enable is held for a drain of 160 ADC cycles
+(4.9 us) after its last cause falls, so that a preamble that was on the pins before the window fell
+is declared while the search still runs. The declaration follows the Gray count by 28 core cycles
+(about 8 ADC cycles, see the acquisition budget) and the window synchronizer gives about 3 cycles
+back, so at 24 taps the drain must be at least 129.5 + 8 - 3 = 134.5 cycles. This leaves 25.5 cycles
+at 24 taps and 73.5 at 12.
+
+The samples consumed during the drain are written and searched as well, and one of them can complete
+the K-th coherent block. The run enable therefore falls only after the search has confirmed that it
+stopped without a declaration:
+
+1. When the drain count is zero and no cause is present, ``fe_ctl`` raises ``stop_request``.
+2. Once ``snap_seq`` sees the request after its synchronizer, the search starts no new sample. When
+   the samples in flight have passed through ``acq`` (32 cycles after the last one started), the
+   search restarts at the write count in every cycle, as with ``search_en`` = 0.
+3. The first of these restarts that reaches ``acq`` without a declaration sets ``search_stopped``.
+4. ``fe_ctl`` clears ``fe_run`` on the first ADC edge at which it sees ``search_stopped`` after its
+   synchronizer.
+
+A declaration before step 3 raises frame busy instead, and the frame holds the front ends on until it
+ends. A preamble completed by a drain sample is thus either declared while the front ends run or not
+declared at all, and every declared frame is decoded from an unbroken stream. ``fe_run`` falls 4 to
+13 ADC cycles after the drain count reaches zero (measured in a simulation of the chip), the longer
+stops being those that wait for a sample in flight.
+
+``stop_request`` stays high while the front ends are stopped, so the search takes no sample written
+between the confirmation and the last gated edge. It falls on the edge at which a cause raises the
+run enable again, which also withdraws a stop that was not yet confirmed, and the search then starts
+at the write count. ``fe_ctl`` raises a new request only while ``search_stopped`` is low. Each of the
+two signals leaves a flip-flop of its own for a two-stage synchronizer in the other domain, and both
+take the pad reset only.
 
 Core datapath
 -------------
@@ -430,7 +455,8 @@ At the declaration the vectoring CORDIC takes Zacc and gives theta = 2w, the ang
 16-bit binary angle (65,536 is one turn). The frequency word is f = theta >> 1 (62.5 Hz an LSB,
 positive above nominal) and the NCO increment is -f. The time stamp is taken at the declaration. The
 search restarts at the current write count after a frame ends or is aborted, when the front ends
-start, after a datapath clear and in every cycle with ``search_en`` = 0.
+start, after a datapath clear, in every cycle with ``search_en`` = 0 and, once its samples in flight
+are done, in every cycle of a front-end stop.
 
 The CORDIC halves both 42-bit inputs one bit a cycle until each fits 20 bits, turns a vector in the
 left half-plane by half a turn, then runs 16 iterations at one a cycle. With n halvings (0 to 22) it
@@ -681,7 +707,8 @@ where the RTL holds them, and the gate-level bench would differ from the RTL in 
      - ``adc_clk``, inside each ``rsu_fe``
      - registered ``fe_run``. ``fe_run`` is made once at the top on the ungated trunk from the
        synchronized window, a frame in progress and a pending coefficient or clear request, and is
-       held for the 160-cycle drain after the last of them falls
+       held for the 160-cycle drain after the last of them falls and until the search confirms the
+       stop
    * - datapath
      - ``core_clk``, top
      - synchronized window, or ``fe_run`` synchronized to the core (so the front ends and their drain

@@ -3,6 +3,7 @@ module fe_ctl (
   input  logic        rst_n,
   input  logic        uplink_win,
   input  logic        frame_busy,
+  input  logic        search_stopped,
   input  logic        request_toggle,
   input  logic [1:0]  request_op,
   input  logic [3:0]  request_mask,
@@ -10,6 +11,7 @@ module fe_ctl (
   input  logic [15:0] request_data,
   output logic        done_toggle,
   output logic        fe_run,
+  output logic        stop_request,
   output logic        fe_clear,
   output logic [3:0]  coef_we,
   output logic [3:0]  coef_addr,
@@ -33,6 +35,7 @@ module fe_ctl (
   state_t state;
   logic win_sync;
   logic frame_busy_sync;
+  logic stopped_sync;
   logic request_sync;
   logic request_pending;
   logic run_request;
@@ -56,6 +59,13 @@ module fe_ctl (
     .q    (frame_busy_sync)
   );
 
+  sync_2ff u_stopped_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (search_stopped),
+    .q    (stopped_sync)
+  );
+
   sync_2ff u_request_sync (
     .clk  (clk),
     .rst_n(rst_n),
@@ -66,11 +76,14 @@ module fe_ctl (
   assign request_pending = request_sync != done_toggle;
   assign run_request = win_sync | frame_busy_sync | request_pending;
 
-  // run enable with drain
+  // run enable with drain and a confirmed stop
+  // The search can still declare on samples written in the drain, so the enable falls only after the
+  // core confirms that its search is held. The request then stays up until the next start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_count <= '0;
       fe_run <= 1'b0;
+      stop_request <= 1'b0;
       run_age <= '0;
     end else begin
       if (run_request) begin
@@ -78,7 +91,18 @@ module fe_ctl (
       end else if (drain_count != 8'd0) begin
         drain_count <= drain_count - 8'd1;
       end
-      fe_run <= run_request | (drain_count != 8'd0);
+
+      if (run_request) begin
+        fe_run <= 1'b1;
+        stop_request <= 1'b0;
+      end else if (fe_run && drain_count == 8'd0) begin
+        if (!stop_request) begin
+          stop_request <= !stopped_sync;
+        end else if (stopped_sync) begin
+          fe_run <= 1'b0;
+        end
+      end
+
       if (!fe_run) begin
         run_age <= '0;
       end else if (run_age != 3'd7) begin

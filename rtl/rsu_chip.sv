@@ -73,6 +73,8 @@ module rsu_chip (
   logic dp_busy;
   logic frame_busy;
   logic frame_busy_registered;
+  logic stop_request;
+  logic search_stopped;
   logic frm_start;
   logic [31:0] frm_time;
   logic [15:0] frm_freq;
@@ -338,6 +340,7 @@ module rsu_chip (
     .rst_n         (adc_rst_n),
     .uplink_win    (uplink_win_core),
     .frame_busy    (frame_busy_registered),
+    .search_stopped(search_stopped),
     .request_toggle(fe_request_toggle),
     .request_op    (fe_request_op),
     .request_mask  (fe_request_mask),
@@ -345,6 +348,7 @@ module rsu_chip (
     .request_data  (fe_request_data),
     .done_toggle   (fe_done_toggle),
     .fe_run        (fe_run),
+    .stop_request  (stop_request),
     .fe_clear      (fe_clear),
     .coef_we       (coef_we),
     .coef_addr     (coef_addr),
@@ -453,6 +457,7 @@ module rsu_chip (
     .rst_n             (core_rst_n),
     .dp_clear          (dp_clear),
     .fe_run_sync       (fe_run_sync),
+    .stop_request      (stop_request),
     .cfg_search_en     (cfg_search_en),
     .snap_wcount_gray0 (snap_wcount_gray[0]),
     .snap_wcount_gray1 (snap_wcount_gray[1]),
@@ -486,6 +491,7 @@ module rsu_chip (
     .abort_request     (abort_request),
     .frame_busy        (frame_busy),
     .frame_busy_registered(frame_busy_registered),
+    .search_stopped    (search_stopped),
     .dp_busy           (dp_busy),
     .frm_replay_cycles (frm_replay_cycles),
     .frm_replay_samples(frm_replay_samples)

@@ -4,6 +4,7 @@ module snap_seq (
   input  logic        rst_n,
   input  logic        dp_clear,
   input  logic        fe_run_sync,
+  input  logic        stop_request,
   input  logic        cfg_search_en,
   input  logic [9:0]  snap_wcount_gray0,
   input  logic [9:0]  snap_wcount_gray1,
@@ -37,6 +38,7 @@ module snap_seq (
   output logic        abort_request,
   output logic        frame_busy,
   output logic        frame_busy_registered,
+  output logic        search_stopped,
   output logic        dp_busy,
   output logic [15:0] frm_replay_cycles,
   output logic [15:0] frm_replay_samples
@@ -102,11 +104,26 @@ module snap_seq (
   assign backlog = write_count[0] - (state == COMBINE ? read_count : replay_first);
   assign overrun = (state == TRAIN || state == WEIGH || state == COMBINE) && backlog > BACKLOG_LIMIT;
 
-  // search restarts at the write count after a frame, a clear, a front-end start or while disabled
+  // front-end stop request, synchronized on the free clock
+  logic stop_sync;
+
+  sync_2ff u_stop_sync (
+    .clk  (core_clk),
+    .rst_n(rst_n),
+    .d    (stop_request),
+    .q    (stop_sync)
+  );
+
+  // search restarts at the write count after a frame, a clear, a front-end start, while disabled
+  // and while the front ends are asked to stop
+  // A stop takes no new sample and restarts only once the reads in flight have left acq, because a
+  // restart that meets a declaration would clear the frequency estimate of a frame that goes on.
   logic run_before;
+  logic [4:0] hold;
   logic restart;
   assign restart = dp_clear
-    || (state == SEARCH && (!cfg_search_en || (fe_run_sync && !run_before)) && !declare)
+    || (state == SEARCH && (!cfg_search_en || (stop_sync && hold == 5'd0) || (fe_run_sync && !run_before))
+      && !declare)
     || (state == CLOSE && frm_done);
 
   // read slots: one element every three cycles, twelve cycles a sample
@@ -123,7 +140,7 @@ module snap_seq (
 
   always_comb begin
     case (state)
-      SEARCH: allowed = cfg_search_en;
+      SEARCH: allowed = cfg_search_en && !stop_sync;
       TRAIN: allowed = train_left != 8'd0 && (first_pending || nco_ready);
       COMBINE: allowed = 1'b1;
       default: allowed = 1'b0;
@@ -143,7 +160,6 @@ module snap_seq (
   logic [4:1] start_delay;
   logic [3:1] return_valid;
   logic [1:0] return_element [1:3];
-  logic [4:0] hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -338,6 +354,16 @@ module snap_seq (
       frame_busy_registered <= 1'b0;
     end else begin
       frame_busy_registered <= frame_busy;
+    end
+  end
+
+  // The stop is confirmed once a restart has reached acq with no declaration. acq then stays clear,
+  // since the search takes no sample while the request is high.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_stopped <= 1'b0;
+    end else begin
+      search_stopped <= stop_sync && search_restart && state == SEARCH && !declare;
     end
   end
 
