@@ -154,8 +154,11 @@ argument, front-end bench runs likewise, and placement runs by the title of thei
        after the pins and the declaration needs about 12 more to come back as frame busy. A burst
        declared on samples from the last 0.3 us of the window lost its front ends after the 128-cycle
        drain, and its frame was spliced by the restart. The case holds for 22 taps and more.
-     - Drain of 160 ADC cycles, 21 cycles of margin at 24 taps and 69 at 12.
-     - chip ``windows`` sweep, run again at the final ``FIR_TAPS``
+     - Drain of 160 ADC cycles, 25.5 cycles of margin at 24 taps and 73.5 at 12. A declaration on
+       samples consumed during the drain is covered by the stop that the search confirms before the
+       run enable falls (specification, Front-end latency and drain).
+     - chip ``windows`` sweep, run again at the final ``FIR_TAPS``, and chip ``drain``: the window's
+       fall stepped by one ADC cycle across the point of declaration
    * - D3
      - minor
      - The north ADC pads of ``u_fe2`` and ``u_fe3`` (core x 13 to 690 um) stand above the table
@@ -342,7 +345,7 @@ signal pads                     64 pads for 64 signals, 1,600 um of pads on a 2,
 acquisition                     40 of 48 cycles, measured in a simulation of the datapath
 replay                          2.40 times real time
 snapshot backlog                349 of 448 samples at K = 15 (hand estimate)
-front-end drain                 139 of 160 ADC cycles at 24 taps
+front-end drain                 134.5 of 160 ADC cycles at 24 taps
 FIR lanes                       12 to 24 taps at one output per eight ADC cycles
 SRAM read slack at slow         +0.28 ns with ideal clocks (rsu_fe placement 2), about 1.2 ns
                                 by hand with the SRAM clock 0.3 ns early
