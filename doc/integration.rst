@@ -597,16 +597,15 @@ records. In short, for rsu_chip route 12 with rsu_fe route 6 (release 1.1):
 - Metal coverage: rsu_fe carries its own fill, and the sign-off DRC passes every rule with its
   800 um windows. The block alone stays under the global Metal2 and Metal3 minimum of 35% (31.0%
   and 34.2% on route 3's layout), which the top's global figure covers.
-- Mutant survivors at the top: the default draw catches 27 of 30 and 17 of 20 control mutants;
-  the second draw (``--seed 2``) 22 of 30 and 16 of 20, under the 85% bar. Each survivor has a
-  reason that no bench run reaches it: a 16-bit event counter would need more than 5 s of chip time
-  (``u_aborted.full``), a repeated write of the same word (``u_queue.drop``), metric bits that stay
-  even (``fm0_trellis``), one-cycle clears and starts at a core-to-ADC phase that the pads cannot
-  choose (``acq``, ``snap_seq``, ``demod``), changes within the 2 LSB that the bench allows between
-  RTL and model (``array``, ``fe_cic``), flip-flops without reset that load a value the pad reset
-  clears, and clock-gate enables that change only clock activity. In ``rsu_fe``, ``clear`` stuck at 0
-  in ``run || clear`` survives because the interface holds ``fe_clear`` only while ``fe_run`` is
-  high.
+- Mutant survivors at the top: the default draw catches 25 of 30 (bar 85%) and 17 of 20 control
+  mutants (``signoff/pending``). Of the five survivors, two change no pin: host_rx's reset count
+  with bit 4 inverted at its register input still ends the link reset after 32 edges, and the
+  queue's ``drop`` stuck at 0 writes the last written word again with its own data. ``acq``'s
+  ``total_im`` is loaded at the first block of every search before it is used, so its reset is not
+  seen. The saturation of ``ABORTED`` needs 65,536 aborted frames, and a trellis metric's bit 0 stuck
+  at 0 shifts a metric by one LSB, which flips no decision on the bench's bursts. In ``rsu_fe``,
+  ``clear`` stuck at 0 in ``run || clear`` survives because the interface holds ``fe_clear`` only
+  while ``fe_run`` is high.
 - The model's case generator takes its first consumed sample and decimation phase from the interface
   specification's window-start latency, and the search's restart after each frame from its search
   restart latency. The bench derives its alignment from the same latencies. The generator rejects a
