@@ -7,6 +7,7 @@
 # keeps 1 ns beyond the cell. CHIP_DELAY_SDC names the mode's constraints.
 source $::env(CHIP_FLOW)/load_corners.tcl
 source $::env(CHIP_FLOW)/gcell_rows.tcl
+source $::env(CHIP_FLOW)/../common/antenna_margin.tcl
 read_db $::env(CHIP_RESULTS)/6_1_eco.odb
 read_sdc $::env(CHIP_DELAY_SDC)
 source $platform/setRC.tcl
@@ -101,12 +102,34 @@ foreach net [$block getNets] {
   }
 }
 puts "delay: $index cells added, $changed nets to route"
+
+# routes and antennas of the changed nets
+# A trial of this stage on route 14's shift-round database left the pad net
+# into the new delay cell at a cumulative ratio of 210.9 on Metal3 and Metal4,
+# so the router's antenna repair and the ECO rounds' margin step follow.
 global_route -end_incremental
+set route_args [list -output_drc $::env(CHIP_REPORTS)/6_0_eco_delay_drc.rpt -droute_end_iter 64 -verbose 1]
 if {$changed} {
   set_gcell_rows $block 1
-  detailed_route -output_drc $::env(CHIP_REPORTS)/6_0_eco_delay_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route {*}$route_args
   set_gcell_rows $block 0
+  set rounds 0
+  while {[check_antennas] && $rounds < 5} {
+    repair_antennas
+    set_gcell_rows $block 1
+    detailed_route {*}$route_args
+    set_gcell_rows $block 0
+    incr rounds
+  }
 }
+
+# diodes by the kit's ratio with a margin (flow/common/antenna_margin.tcl)
+set antenna_diodes [antenna_margin eco_delay $::env(CHIP_MACRO_HALO) $::env(CHIP_REPORTS) $::env(CHIP_WORK) {
+  set_gcell_rows $block 1
+  detailed_route {*}$route_args
+  set_gcell_rows $block 0
+}]
+puts "delay: $antenna_diodes antenna diodes added"
 
 filler_placement sg13g2_fill_*
 global_connect
