@@ -4,20 +4,25 @@
 # repair_timing -hold reported it mended by its estimates, but no cell reached
 # that path. Each endpoint still short of the hold margin in the mode given
 # gets one delay cell ahead of its pin, where its setup slack in that mode
-# keeps 1 ns beyond the cell. CHIP_DELAY_SDC names the mode's constraints.
+# keeps 1 ns beyond the cell. The stage runs twice, the second time on its
+# own result: on route 14 the delay cells and new routes on the reset pad's
+# net left the host reset synchronizer's removal check, which was not edited,
+# at -0.037 ns against +0.048 ns before. CHIP_DELAY_SDC names the mode's
+# constraints, CHIP_DELAY_FROM the database read and CHIP_DELAY_PASS the pass.
 source $::env(CHIP_FLOW)/load_corners.tcl
 source $::env(CHIP_FLOW)/gcell_rows.tcl
 source $::env(CHIP_FLOW)/../common/antenna_margin.tcl
-read_db $::env(CHIP_RESULTS)/6_1_eco.odb
+read_db $::env(CHIP_RESULTS)/$::env(CHIP_DELAY_FROM)
 read_sdc $::env(CHIP_DELAY_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set pass $::env(CHIP_DELAY_PASS)
 
 # extracted parasitics, scaled as the sign-off scales them
-set ::env(CHIP_ODB) $::env(CHIP_RESULTS)/6_1_eco.odb
-set ::env(CHIP_SPEF) $::env(CHIP_RESULTS)/eco_delay.spef
+set ::env(CHIP_ODB) $::env(CHIP_RESULTS)/$::env(CHIP_DELAY_FROM)
+set ::env(CHIP_SPEF) $::env(CHIP_RESULTS)/eco_delay_$pass.spef
 exec openroad -no_init -exit $::env(CHIP_FLOW)/extract.tcl >@ stdout 2>@ stderr
 foreach {corner factor} {slow 1.12 fast 0.88} {
   set scaled [file rootname $::env(CHIP_SPEF)]_$corner.spef
@@ -67,8 +72,8 @@ foreach name $ends {
   lassign [$inst getLocation] x y
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name hold_delay_$index -net_name hold_delay_net_$index
-  puts "delay: hold_delay_$index ahead of $name, setup slack $setup ns"
+    -buffer_name hold_delay_${pass}_$index -net_name hold_delay_net_${pass}_$index
+  puts "delay: hold_delay_${pass}_$index ahead of $name, setup slack $setup ns"
   incr index
 }
 
@@ -108,7 +113,7 @@ puts "delay: $index cells added, $changed nets to route"
 # into the new delay cell at a cumulative ratio of 210.9 on Metal3 and Metal4,
 # so the router's antenna repair and the ECO rounds' margin step follow.
 global_route -end_incremental
-set route_args [list -output_drc $::env(CHIP_REPORTS)/6_0_eco_delay_drc.rpt -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $::env(CHIP_REPORTS)/6_0_eco_delay_${pass}_drc.rpt -droute_end_iter 64 -verbose 1]
 if {$changed} {
   set_gcell_rows $block 1
   detailed_route {*}$route_args
@@ -124,7 +129,7 @@ if {$changed} {
 }
 
 # diodes by the kit's ratio with a margin (flow/common/antenna_margin.tcl)
-set antenna_diodes [antenna_margin eco_delay $::env(CHIP_MACRO_HALO) $::env(CHIP_REPORTS) $::env(CHIP_WORK) {
+set antenna_diodes [antenna_margin eco_delay_$pass $::env(CHIP_MACRO_HALO) $::env(CHIP_REPORTS) $::env(CHIP_WORK) {
   set_gcell_rows $block 1
   detailed_route {*}$route_args
   set_gcell_rows $block 0
@@ -134,5 +139,5 @@ puts "delay: $antenna_diodes antenna diodes added"
 filler_placement sg13g2_fill_*
 global_connect
 check_placement -verbose
-check_antennas -report_file $::env(CHIP_REPORTS)/6_0_eco_delay_antennas.log
+check_antennas -report_file $::env(CHIP_REPORTS)/6_0_eco_delay_${pass}_antennas.log
 write_db $::env(CHIP_RESULTS)/6_1_fill.odb

@@ -54,6 +54,9 @@ proc scan_from_pad {net depth} {
 # a reset synchronizer's stage, whose data is a constant and whose reset
 # comes from the reset pad: rsu_chip route 5 ended a segment on the adc
 # reset synchronizer's first stage, and sign-off's crossing check failed it.
+# A pad counts behind buffers too: on rsu_chip route 14 placement had put a
+# buffer between the time_tick pad and its first stage, the segment ended
+# there, and the crossing check failed it.
 proc scan_first_stage {inst root} {
   set reset [$inst findITerm RESET_B]
   if {$reset ne "NULL" && [scan_from_pad [$reset getNet] 0]} {
@@ -62,6 +65,9 @@ proc scan_first_stage {inst root} {
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} {
     return 0
+  }
+  if {[scan_from_pad $net 0]} {
+    return 1
   }
   set driver [scan_driver $net]
   if {$driver eq "NULL"} {
