@@ -396,3 +396,14 @@ specification's uncertainty; hold before the clock tree is shown for reference o
      - clean (coverage windows pass)
      - 652,590
      - ``rsu_chip_route_13.rst``
+   * - chip route 14
+     - rsu_chip
+     - GDS at dc8f718 on rsu_fe route 7, after the four RTL repairs; SIGNOFF FAIL on two items (removal in shift, one synchronizer), recorded; flat clocks pass
+       at both corners and in both modes, strict antenna deck clean
+     - +0.1808
+     - 0.000
+     - -0.037 (removal, shift)
+     - 0
+     - clean (coverage windows pass)
+     - 694,797
+     - ``rsu_chip_route_14.rst``
