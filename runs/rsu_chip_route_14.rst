@@ -107,7 +107,7 @@ signoff 1.6d at each level:
   synchronizer), both below. Open: routing, the tool row (64 bond pads on TopMetal2), and mutants
   (25 of 30 in the default draw). DRC with the coverage windows passed in 4,061 s and LVS in 1,839 s.
   IR: 0.247% on VDD and 0.222% on VSS. The two failed items were listed in ``signoff/pending`` after
-  this run, so a run now gives SIGNOFF OPEN on the same layout.
+  this run.
 - The scan shift passed, 4 of 4 chains, 10,886 flip-flops (route 13: 10,318), and rsu_fe's chain
   of 1,401. The four-state reset simulation passed.
 
