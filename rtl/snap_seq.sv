@@ -115,13 +115,15 @@ module snap_seq (
 
   // search restarts at the write count after a frame, a clear, a front-end start, while disabled
   // and while the front ends are asked to stop
-  // A stop takes no new sample and restarts only once the reads in flight have left acq, because a
-  // restart that meets a declaration would clear the frequency estimate of a frame that goes on.
+  // Disabled or stopping, the search takes no new sample and restarts only once the reads in flight
+  // have left acq, because a restart that meets a declaration would clear the frequency estimate of
+  // a frame that goes on. A front-end start needs no wait: the search takes no sample while the
+  // front ends are stopped, and the start's restart comes before their first new sample is written.
   logic run_before;
   logic [4:0] hold;
   logic restart;
   assign restart = dp_clear
-    || (state == SEARCH && (!cfg_search_en || (stop_sync && hold == 5'd0) || (fe_run_sync && !run_before))
+    || (state == SEARCH && (((!cfg_search_en || stop_sync) && hold == 5'd0) || (fe_run_sync && !run_before))
       && !declare)
     || (state == CLOSE && frm_done);
 
