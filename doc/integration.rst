@@ -625,12 +625,6 @@ records. In short, for rsu_chip route 12 with rsu_fe route 6 (release 1.1):
   the core's logic along the whole east column. The flat clock skew then grows to 1.75 ns at the
   slow corner and misses at the fast corner too, so the region stays until the trees balance the
   compact placement.
-- A ``CTRL`` write that clears ``search_en`` restarts the search in the cycle in which it acts. If
-  that is the cycle of a declaration, ``acq`` loses the frequency estimate of the frame that it has
-  just declared, and the frame aborts (``ABORTED`` + 1). This was found by reading the RTL, after a
-  first version of the drain's stop showed the same race in a simulation of the chip. The stop now
-  waits for the samples in flight, and the ``CTRL`` path has not been changed or simulated at that
-  cycle.
 - Hand-off views. The chip's Liberty view covers ``func`` only. Its arcs on ``host_tx_clk`` count
   from ``host_clk``, and beside the rising-edge arc it carries a falling-edge arc with negative
   delays, because the tool times the forwarded clock as data. The view does not hold the bounds of

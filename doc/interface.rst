@@ -446,6 +446,12 @@ Requests that meet
    * - ``CTRL``
      - write and a packet being sent
      - ``tx_enable`` = 0 lets the packet finish, ``search_en`` = 0 lets the frame finish
+   * - ``CTRL``
+     - ``search_en`` cleared and a declaration
+     - The search takes no new sample from the cycle in which the write acts, and the samples that
+       it has read pass through ``acq`` (up to 32 control cycles). A declaration among them starts a
+       frame that finishes and is reported. Otherwise the burst is not declared and ``ABORTED`` is
+       unchanged.
 
 Resets
 ------

@@ -365,7 +365,7 @@ stopped without a declaration:
 1. When the drain count is zero and no cause is present, ``fe_ctl`` raises ``stop_request``.
 2. Once ``snap_seq`` sees the request after its synchronizer, the search starts no new sample. When
    the samples in flight have passed through ``acq`` (32 cycles after the last one started), the
-   search restarts at the write count in every cycle, as with ``search_en`` = 0.
+   search restarts at the write count in every cycle. ``search_en`` = 0 acts the same way.
 3. The first of these restarts that reaches ``acq`` without a declaration sets ``search_stopped``.
 4. ``fe_ctl`` clears ``fe_run`` on the first ADC edge at which it sees ``search_stopped`` after its
    synchronizer.
@@ -457,8 +457,8 @@ At the declaration the vectoring CORDIC takes Zacc and gives theta = 2w, the ang
 16-bit binary angle (65,536 is one turn). The frequency word is f = theta >> 1 (62.5 Hz an LSB,
 positive above nominal) and the NCO increment is -f. The time stamp is taken at the declaration. The
 search restarts at the current write count after a frame ends or is aborted, when the front ends
-start, after a datapath clear, in every cycle with ``search_en`` = 0 and, once its samples in flight
-are done, in every cycle of a front-end stop.
+start, after a datapath clear and, once its samples in flight are done, in every cycle with
+``search_en`` = 0 and in every cycle of a front-end stop.
 
 The CORDIC halves both 42-bit inputs one bit a cycle until each fits 20 bits, turns a vector in the
 left half-plane by half a turn, then runs 16 iterations at one a cycle. With n halvings (0 to 22) it
