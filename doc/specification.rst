@@ -151,9 +151,9 @@ Every 17 x 16 multiplier is the radix-4 Booth ``mult_17x16`` with registered ope
 registered product, so a product is ready two cycles after its operands.
 
 At 12 taps the front end passes up to about 1.5 MHz with less selectivity than at 16, so the model
-decodes every alignment of a burst down to 12 dB per element within the 232 kHz offset of the uplink
-assumptions, against 9 dB at 16 taps. Bursts below 12 dB or beyond 232 kHz are decoded as a rule but
-not guaranteed.
+needs 12 dB per element within the 232 kHz offset of the uplink assumptions, against 9 dB at 16
+taps. Even there a few bursts in 6,000 are lost (test cases' description, section Tolerances), and
+bursts below 12 dB or beyond 232 kHz are decoded as a rule but not guaranteed.
 
 Clocks and modes
 ----------------
@@ -826,9 +826,9 @@ carrier tolerance                   plus and minus 40 ppm at 5.8 GHz, 232 kHz
 offset range of the estimator       plus and minus 1.024 MHz
 ==================================  ===================================================
 
-With the default ``DET`` the reference model detects every burst down to 12 dB SNR per element in the
-4.096 MHz band (9 dB with a threshold of 6), and it needs a gap of 256 ADC cycles (7.8 us) between
-bursts. These operating figures and the tolerances that the benches apply are listed in the test
+With the default ``DET`` the reference model decodes 5,999 of 6,000 bursts at 12 dB SNR per element
+in the 4.096 MHz band (5,984 at 9 dB with a threshold of 6), and it needs a gap of 256 ADC cycles
+(7.8 us) between bursts. These operating figures and the tolerances that the benches apply are listed in the test
 cases' description, section Tolerances.
 
 Floorplan
