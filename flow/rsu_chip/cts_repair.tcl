@@ -293,6 +293,41 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals slow "root cells driving strong buffers"
 
+# tree buffers on their driver's side
+# The tree builder puts a tree buffer at the centre of its sinks, and
+# legalization takes a centre inside a memory to either side of it. On
+# rsu_chip route 15 a gate in front of the data table had its tree's root
+# and second level in the channel behind the table, so that two chains
+# round the table stood on each path and its registers set the balancing
+# target 0.25 ns later than on route 14. Below each gate's strong buffer, a
+# tree buffer that its driver reaches only round a macro moves beside the
+# driver, top down, so that a path goes round a macro once, on its last net.
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+set queue [lmap inst [$block getInsts] {expr {[string match clock_drive_* [$inst getName]] ? $inst : [continue]}}]
+while {[llength $queue]} {
+  set queue [lassign $queue driver]
+  set net [output_net $driver]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [inst_center $driver] x y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    if {![reached_straight [list $x $y] [inst_center $inst]]} {
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      incr moved
+    }
+    lappend queue $inst
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 965 "$moved tree buffers moved to their driver's side of a macro."
+
 # fanout and spread of the tree's nets
 # The tree builder left a root buffer with 32 loads on two gated trees, over
 # the Liberty fanout limit of 8, and leaf nets whose few registers lie up to
@@ -364,7 +399,6 @@ utl::info FLW 957 "$split_nets tree nets split, $split_buffers group buffers."
 # the registers they drive (rsu_chip trial t17, _32218_), a wire that the
 # global route took 0.14 ns to cross. A leaf buffer that drives registers
 # only moves to their centre.
-set dbu [$block getDbUnitsPerMicron]
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] && ![string match clock_split_* [$inst getName]]} {
@@ -778,18 +812,37 @@ set_case_analysis 0 $::test_selects
 # timing repair on the built tree
 # The flow SDC is read again now that the tree exists, so that constraints
 # which follow the tree see it, and both corners are repaired.
+# The legalized clock cells are locked meanwhile: on rsu_chip trial t20 the
+# legalization after repair moved delay buffers by up to 128 um and put some
+# registers 0.2 ns later than the balance had left them.
 set ::clock_tree_built 1
 source $::env(CHIP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
+set locked {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 if {![info exists ::env(CHIP_CTS_NO_REPAIR)]} {
   repair_timing_helper -setup
   repair_timing_helper -hold
   detailed_placement
   estimate_parasitics -placement
 }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 966 "[llength $locked] clock cells locked through the repair."
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
