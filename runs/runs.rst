@@ -407,3 +407,26 @@ specification's uncertainty; hold before the clock tree is shown for reference o
      - clean (coverage windows pass)
      - 694,797
      - ``rsu_chip_route_14.rst``
+   * - chip route 15
+     - rsu_chip
+     - GDS at 0ab9ee4 on rsu_fe route 7, after the ``search_en`` repair; SIGNOFF FAIL only on the two
+       pending rows that route 14's misses left (both cleared), recorded; flat clocks miss insertion
+       and skew at the slow corner (core_clk 3.939 ns, 0.704 ns)
+     - +0.2401
+     - 0.000
+     - +0.0478
+     - 0
+     - clean (coverage windows pass)
+     - 704,673
+     - ``rsu_chip_route_15.rst``
+   * - chip trials t20 to t22
+     - rsu_chip
+     - tree stage on route 15's placement (t20 also global route): tree buffers on their driver's
+       side of a macro, clock cells locked through the repair
+     - see record
+     - see record
+     - see record
+     - 0 (t20)
+     - not run
+     - see record
+     - ``rsu_chip_route_15.rst``

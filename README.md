@@ -8,32 +8,38 @@ reports to a host over a nibble link. It is built in IHP SG13G2 at a 118 MHz cor
 chip: the top `rsu_chip` with the pad ring and three SRAMs, and four copies of the hardened front end
 `rsu_fe`, each with its snapshot SRAM.
 
-![rsu_chip final layout, rsu_chip route 14](runs/rsu_chip_route_14.png)
+![rsu_chip final layout, rsu_chip route 15](runs/rsu_chip_route_15.png)
 
-The chip is not signed off. Its current layout is rsu_chip route 14, built with the make targets of
-commit dc8f718 on rsu_fe route 7 (the run record gives the steps). rsu_fe gives SIGNOFF PASS.
-rsu_chip gives SIGNOFF FAIL with 26 checks passing. Two items fail: one removal check in `shift` at
-the slow corner (-0.0369 ns) and one synchronizer that feeds a scan lockup latch. Both are listed in
-`signoff/pending` with a flow fix that the next layout run has to confirm. The routing item's tool
-row and the top's mutant bar (25 of 30) are open. Setup is +0.1808 ns at sign-off, and hold passes
-in `func` (+0.040 ns). The flat clocks meet the insertion and skew targets at both corners and in
-both modes (core_clk 3.333 ns and 0.545 ns at the slow corner), flat utilization is 52.45%, and the
-own checks pass except flat hold in `shift` at the slow corner, the same removal miss. Each open
-item stands in `signoff/pending` with its figure and cause.
+The chip is not signed off. Its current layout is rsu_chip route 15, built with the make targets of
+commit 0ab9ee4 on rsu_fe route 7 (the run record gives the steps). rsu_fe gives SIGNOFF PASS.
+rsu_chip gives SIGNOFF FAIL with 26 checks passing. Its two failed items are the pending rows of
+route 14's misses (removal in `shift` and `time_tick`'s synchronizer), which the command asks to
+remove because nothing fails under them any more: the flow fixes of commit e6f3c44 cleared both, and
+the rows were removed after the run. The routing item's tool row and the top's mutant bar (25 of 30)
+are open. Setup is +0.2401 ns and hold +0.0478 ns at sign-off, and the flat timing check passes in
+both modes at both corners. The flat clocks miss the insertion and skew targets at the slow corner
+(core_clk 3.939 ns and 0.704 ns, scan_clk 0.789 ns of skew in `shift`), which route 14 met
+(3.333 ns and 0.545 ns). Route 15's placement split a gated group of `u_cmd`'s registers across the
+data table, and the chains round the table on that tree raised the top's balancing target by
+0.25 ns. A tree-stage fix, tried up to the global route (trials t20 and t22 in the run record),
+is in the flow from commit fbee622 on and has not been through a layout run, so `make` now builds a
+different tree from route 15's. Each open item stands in `signoff/pending` with its figure and
+cause.
 
-Route 14 carries four repairs of the top's RTL, each with a run of the chip bench that failed before
-it: a host-link `RESET` acts while a command is unanswered, so a host can always bring the link back
-(`recovery`); pass 2 is decoded from its first chip (`late_search`); the front ends stop only after
-the search has confirmed a stop without a declaration (`drain`); and the replay figures count to
-catch-up (`replay`). The demodulator's store for the first chips of pass 2 adds 585 flip-flops, and
-the top's standard-cell area grew from 652,590 um2 on route 13 to 694,797 um2. No ECO patch or
-metal change stands beside the flow: every result comes from `make`.
+The top's RTL carries five repairs since route 13, each with a run of the chip bench that failed
+before it: a host-link `RESET` acts while a command is unanswered, so a host can always bring the
+link back (`recovery`); pass 2 is decoded from its first chip (`late_search`); the front ends stop
+only after the search has confirmed a stop without a declaration (`drain`); the replay figures count
+to catch-up (`replay`); and a `CTRL` write that clears `search_en` waits for the samples in flight,
+so that a burst declared against it finishes (`search_off`, route 15). No ECO patch or metal change
+stands beside the flow: every result comes from `make`.
 
 Release 1.1 (the release note in doc/) is one `make signoff` from a clean checkout of commit 8f860bb
 in an empty build folder, which built rsu_fe route 6 and rsu_chip route 12 with SIGNOFF OPEN at the
 top and missed the clock targets. Release 1.2, which rebuilds the clock trees of both levels to the
-specification's insertion budget (run records rsu_fe route 7, rsu_chip tree 1, rsu_chip route 13
-and route 14), is not tagged yet: it waits for one `make signoff` from a clean checkout. Release 1.0
+specification's insertion budget (run records rsu_fe route 7, rsu_chip tree 1 and rsu_chip route 13
+to route 15), is not tagged yet: it waits for a layout that meets the clock targets again and one
+`make signoff` from a clean checkout. Release 1.0
 was rsu_chip route 7 from commit ecfb5b2. `runs/runs.rst` lists every run with its record.
 
 RTL freeze is declared at the commit that adds this sentence. The outline is a square die of
@@ -49,24 +55,24 @@ met that path without an RTL change, after repair on fresh global routes, so the
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off, rsu_fe | SIGNOFF PASS, both modes | SIGNOFF PASS, 30 checks, within 2% of its recorded row (rsu_fe route 7 built again) | rsu_chip route 14 | eabf12b |
-| sign-off, rsu_chip | SIGNOFF PASS, both modes | SIGNOFF FAIL, 26 checks pass (DRC with the coverage windows, LVS, antenna, IR, gatesim, equivalence, clocks); failed: slack (removal in `shift`, -0.0369 ns) and crossings (one synchronizer feeds a lockup latch); open: routing (tool row) and mutants (25 of 30); route 13 failed only the record item | rsu_chip route 14 | dc8f718 |
-| setup at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | rsu_fe +0.530 ns; rsu_chip +0.1808 ns routed and extracted | rsu_chip route 14 | dc8f718 |
-| hold at slow and fast | >= 0 | rsu_fe +0.042 ns; rsu_chip +0.040 ns in `func`; miss in `shift` at the slow corner: removal -0.037 ns at the host reset synchronizer (2 endpoints) | rsu_chip route 14 | dc8f718 |
-| constraints by mode, uncertainty, port budgets, drivers, loads | locked limits | sdc, constrained and exceptions pass at both levels | rsu_chip route 14 | dc8f718 |
-| clock-domain crossings | every crossing through a listed scheme | rsu_fe passes; rsu_chip misses one item: a scan chain segment ends on `time_tick`'s first synchronizer stage, which feeds a lockup latch | rsu_chip route 14 | dc8f718 |
+| sign-off, rsu_fe | SIGNOFF PASS, both modes | SIGNOFF PASS, 30 checks, within 2% of its recorded row (rsu_fe route 7 in the build folder) | rsu_chip route 15 | eabf12b |
+| sign-off, rsu_chip | SIGNOFF PASS, both modes | SIGNOFF FAIL, 26 checks pass (DRC with the coverage windows, LVS, antenna, IR, gatesim, equivalence, clocks); failed only on the two pending rows of route 14's misses, which nothing fails under any more (rows removed after the run); open: routing (tool row) and mutants (25 of 30) | rsu_chip route 15 | 0ab9ee4 |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | rsu_fe +0.530 ns; rsu_chip +0.2401 ns routed and extracted | rsu_chip route 15 | 0ab9ee4 |
+| hold at slow and fast | >= 0 | rsu_fe +0.042 ns; rsu_chip +0.0478 ns (route 14: removal -0.037 ns in `shift`) | rsu_chip route 15 | 0ab9ee4 |
+| constraints by mode, uncertainty, port budgets, drivers, loads | locked limits | sdc, constrained and exceptions pass at both levels | rsu_chip route 15 | 0ab9ee4 |
+| clock-domain crossings | every crossing through a listed scheme | every crossing passes at both levels; rsu_chip's check failed only on route 14's pending row for `time_tick`'s synchronizer, whose scan segment end is gone | rsu_chip route 15 | 0ab9ee4 |
 | front-end output rate | <= 8 ADC cycles per output | 8 | rsu_fe bench, workload run | 4a93415 |
-| replay throughput | <= 3.0 core cycles per element sample | 3.0 | rsu_chip bench, workload run | dc8f718 |
-| standard cells | about 32,000 | 72,066 logic cells (4 x 10,463 + 30,214 at the top), `FIR_TAPS` = 12 | synthesis of rsu_chip route 14 | dc8f718 |
-| core utilization | 53% flat, at RTL freeze | 52.45%, final databases (route 13: 51.54%) | `make check-utilization`, rsu_chip route 14 | dc8f718 |
-| static IR drop | 3% per rail, 1.0% in rsu_fe | rsu_fe 0.031% (0.369 mV on VDD); rsu_chip 0.247% (2.96 mV on VDD) at the frozen die's 4 source points a rail | sign-off's ir check, rsu_chip route 14 | dc8f718 |
-| current density | DC limits of the technology LEF | rsu_fe 8.92%, rsu_chip 47.70% of the limit at most (a Metal1 rail at (1461.9, 2483.5) um, under the clock pads) | `make check-current`, rsu_chip route 14 | dc8f718 |
-| skew 0.6 ns, insertion 3.5 ns | per domain, SRAM pins included | flat, slow: insertion adc_clk 3.068 ns, core_clk 3.333 ns, host_clk 2.967 ns, skew 0.471, 0.545 and 0.285 ns in `func`, scan_clk 3.333 ns and 0.545 ns in `shift`; fast: 1.452 ns and 0.248 ns at most; all pass | `make check-clocks`, rsu_chip route 14 | dc8f718 |
-| hold buffers | under 8% of cell area | rsu_fe 1.07%, rsu_chip 0.69% | `make check-hold`, rsu_chip route 14 | dc8f718 |
-| idle power | at most 15% of full load | 13.39%: idle 5.411 mW, full load 40.423 mW (clock trees 77.5% of idle and 51.2% of load), one burst period of the sustained workload, typical parasitics of sign-off (route 13: 12.52%) | `make check-power`, rsu_chip route 14 | dc8f718 |
-| scan | four chains on host pads | four chains flushed on the routed netlist (10,886 flip-flops), rsu_fe's chain on its routed netlist (1,401) | `tests/scan_shift/run.sh`, rsu_chip route 14 | dc8f718 |
-| signal and supply layers | Metal1 to Metal5, grid on TopMetal1/2 | rsu_fe routed within them; rsu_chip no routed signal wire above Metal5 in 39,285 nets (own check; sign-off's item also counts the bond pads and stays open as a tool row) | `make check-signal-layers`, rsu_chip route 14 | dc8f718 |
-| antenna, kit's deck with diffusion counted per layer | no gate over the kit's ratios | no gate over the ratio (route 13: 2 gates at 1560.6 behind u_fe1's adc_data[2] pin) | `make check-antenna-strict`, rsu_chip route 14 | dc8f718 |
+| replay throughput | <= 3.0 core cycles per element sample | 3.0 | rsu_chip bench, workload run | 0ab9ee4 |
+| standard cells | about 32,000 | 71,955 logic cells (4 x 10,463 + 30,103 at the top), `FIR_TAPS` = 12 | synthesis of rsu_chip route 15 | 0ab9ee4 |
+| core utilization | 53% flat, at RTL freeze | 52.66%, final databases (route 14: 52.45%) | `make check-utilization`, rsu_chip route 15 | 0ab9ee4 |
+| static IR drop | 3% per rail, 1.0% in rsu_fe | rsu_fe 0.031% (0.369 mV on VDD); rsu_chip 0.232% (2.78 mV on VDD) at the frozen die's 4 source points a rail | sign-off's ir check, rsu_chip route 15 | 0ab9ee4 |
+| current density | DC limits of the technology LEF | rsu_fe 8.92%, rsu_chip 50.45% of the limit at most (a Metal1 rail on VSS; the worst VDD rail, 45.89%, is at (1540.3, 2498.6) um, under the clock pads) | `make check-current`, rsu_chip route 15 | 0ab9ee4 |
+| skew 0.6 ns, insertion 3.5 ns | per domain, SRAM pins included | miss at the slow corner: core_clk 3.236 to 3.939 ns (skew 0.704 ns) in `func`, scan_clk 3.939 ns and 0.789 ns in `shift`; adc_clk 3.362 and 0.518 ns, host_clk 3.188 and 0.287 ns pass; fast: 1.663 ns and 0.316 ns at most, pass (route 14 met every figure: core_clk 3.333 ns, 0.545 ns) | `make check-clocks`, rsu_chip route 15 | 0ab9ee4 |
+| hold buffers | under 8% of cell area | rsu_fe 1.07%, rsu_chip 1.14% | `make check-hold`, rsu_chip route 15 | 0ab9ee4 |
+| idle power | at most 15% of full load | 13.16%: idle 5.438 mW, full load 41.331 mW (clock trees 77.3% of idle and 52.4% of load), one burst period of the sustained workload, typical parasitics of sign-off (route 14: 13.39%) | `make check-power`, rsu_chip route 15 | 0ab9ee4 |
+| scan | four chains on host pads | four chains flushed on the routed netlist (10,886 flip-flops), rsu_fe's chain on its routed netlist (1,401) | `tests/scan_shift/run.sh`, rsu_chip route 15 | 0ab9ee4 |
+| signal and supply layers | Metal1 to Metal5, grid on TopMetal1/2 | rsu_fe routed within them; rsu_chip no routed signal wire above Metal5 in 39,702 nets (own check; sign-off's item also counts the bond pads and stays open as a tool row) | `make check-signal-layers`, rsu_chip route 15 | 0ab9ee4 |
+| antenna, kit's deck with diffusion counted per layer | no gate over the kit's ratios | no gate over the ratio | `make check-antenna-strict`, rsu_chip route 15 | 0ab9ee4 |
 
 Every open item stands in `signoff/pending` with its figure. One row is the command's own limit
 (reason starting with 'tool:'): at the top, its routing item counts the chip's ports, which are the
@@ -106,7 +112,7 @@ link to a cache folder.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the rsu_fe and rsu_chip testbenches |
-| `model/` | reference model, case and coefficient generators, model self-test |
+| `model/` | reference model, case and coefficient generators, model self-test, operating figures |
 | `tests/cases/` | generated test inputs (`tests/cases/README.rst`) |
 | `constraints/` | SDC per level and mode |
 | `flow/` | synthesis script, own Tcl stages and checks per level |
