@@ -408,14 +408,14 @@ acq
 ~~~
 
 ``acq`` estimates the frequency from the squared signal at lag 1. For an element sample x (16-bit I
-and Q) it forms x' = x >> 4 (12 bits), the square y and the power p, both rounded half up, and the
+and Q) it forms x' = x >> 2 (14 bits), the square y and the power p, both rounded half up, and the
 lag products z and q:
 
 .. code-block:: text
 
-   y = x'^2 = ( (I'^2 - Q'^2 + 2^7) >> 8, (2 I' Q' + 2^7) >> 8 ), saturated to 16 bits
+   y = x'^2 = ( (I'^2 - Q'^2 + 2^7) >> 8, (2 I' Q' + 2^7) >> 8 ), each saturated to 16 bits
 
-   p = (I'^2 + Q'^2 + 2^7) >> 8
+   p = (I'^2 + Q'^2 + 2^7) >> 8, saturated to 32,767
 
    z[n] = y[n] conj(y[n-1]),   q[n] = p[n] p[n-1]
 
@@ -445,13 +445,24 @@ The block is coherent when
 
 .. code-block:: text
 
-   16 |Zb| >= T Eb  and  Eb > 0,   with |Zb| taken as max(|re|, |im|) + (min(|re|, |im|) >> 1)
+   16 |Zb| >= T Eb  and  T Eb >= 256 T  and  Eb > 0,
+   with |Zb| taken as max(|re|, |im|) + (min(|re|, |im|) >> 1)
 
 where T is ``DET.threshold`` (default 8). The preamble is declared after K consecutive coherent blocks,
 K being ``DET.blocks`` (default 8, 128 samples or 16 bits). The lag register is cleared when the
 search starts, so z and q of the first sample are zero. Since y and p are at most 2^15 in magnitude,
-Zb fits 38 bits, T Eb 46 bits and Zacc, the sum of the K block values of Z, 42 bits. p is saturated
-to 32,767, which differs from the model only at I' = Q' = -2,048.
+Zb fits 38 bits, T Eb 46 bits and Zacc, the sum of the K block values of Z, 42 bits.
+
+The energy floor keeps the rounding of y and p out of the test. Where a block's Eb is below 256, an
+average q below 4 over its 64 products, most y and p are 0, 1 or 2, a single product already
+satisfies the first condition and independent noise is declared. With the floor, in the model,
+independent noise with a standard deviation of 2 to 100 LSB at the ADC passes the test in at most
+7% of blocks and is never declared in 125 ms at any of 15 levels, while a burst at 5 dB over 8 LSB
+of noise (an IF amplitude of 10 LSB at the ADC) is declared as often as over 16 or 42 LSB (test
+cases' description, Operating figures). A T of 0 removes the floor with the threshold. Noise that
+is the same on all four elements looks like a source on the boresight: it passes the test in about
+40% of blocks above a standard deviation of about 12 LSB at the ADC, and the test cases keep it
+lower.
 
 At the declaration the vectoring CORDIC takes Zacc and gives theta = 2w, the angle of -Zacc, as a
 16-bit binary angle (65,536 is one turn). The frequency word is f = theta >> 1 (62.5 Hz an LSB,

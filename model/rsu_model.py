@@ -35,6 +35,9 @@ BRANCH_SHIFT = 6
 # acquisition and array
 BLOCK_SAMPLES = 16
 ACQ_ROUND = 1 << 7
+ACQ_SHIFT = 2
+# a block below 256 (four rounding steps of q per lag product) is not coherent
+ACQ_FLOOR = 256
 DEFAULT_THRESHOLD = 8
 DEFAULT_BLOCKS = 8
 LEVEL_SHIFT = 18
@@ -248,13 +251,13 @@ def approximate_magnitude(real, imag):
 
 
 def squared_terms(i, q):
-    """per-sample squared signal y = x'^2 and power p, both >>> 8, for 16-bit I/Q arrays"""
-    ri = np.asarray(i, dtype=np.int64) >> 4
-    rq = np.asarray(q, dtype=np.int64) >> 4
+    """per-sample squared signal y = x'^2 and power p, both >>> 8, for 16-bit I/Q arrays, x' = x >> 2"""
+    ri = np.asarray(i, dtype=np.int64) >> ACQ_SHIFT
+    rq = np.asarray(q, dtype=np.int64) >> ACQ_SHIFT
     # rounded, because a floor turns weak noise into a steady -1 that looks coherent
     y_re = saturate((ri * ri - rq * rq + ACQ_ROUND) >> 8, 16)
     y_im = saturate((2 * ri * rq + ACQ_ROUND) >> 8, 16)
-    power = (ri * ri + rq * rq + ACQ_ROUND) >> 8
+    power = np.minimum((ri * ri + rq * rq + ACQ_ROUND) >> 8, (1 << 15) - 1)
     return y_re, y_im, power
 
 
@@ -332,7 +335,8 @@ class Acquisition:
         block_im = z_im.reshape(-1, BLOCK_SAMPLES).sum(axis=1)
         block_energy = energy.reshape(-1, BLOCK_SAMPLES).sum(axis=1)
         magnitude = approximate_magnitude(block_re, block_im)
-        coherent = (16 * magnitude >= self.threshold * block_energy) & (block_energy > 0)
+        coherent = ((16 * magnitude >= self.threshold * block_energy) & (block_energy > 0)
+                    & (self.threshold * block_energy >= self.threshold * ACQ_FLOOR))
         run = 0
         for block, flag in enumerate(coherent):
             run = run + 1 if flag else 0

@@ -67,61 +67,61 @@ module acq (
     end
   end
 
-  // squares of x >>> 4: I^2, Q^2 and (I + Q)^2, one a cycle
-  logic signed [11:0] reduced_re;
-  logic signed [11:0] reduced_im;
-  logic signed [12:0] reduced_sum;
-  logic signed [12:0] square_operand;
-  logic [12:0] square_input;
-  logic [24:0] square_value;
-  assign reduced_re = sample_data[31:20];
-  assign reduced_im = sample_data[15:4];
-  assign reduced_sum = 13'(reduced_re) + 13'(reduced_im);
+  // squares of x >>> 2: I^2, Q^2 and (I + Q)^2, one a cycle
+  logic signed [13:0] reduced_re;
+  logic signed [13:0] reduced_im;
+  logic signed [14:0] reduced_sum;
+  logic signed [14:0] square_operand;
+  logic [14:0] square_input;
+  logic [28:0] square_value;
+  assign reduced_re = sample_data[31:18];
+  assign reduced_im = sample_data[15:2];
+  assign reduced_sum = 15'(reduced_re) + 15'(reduced_im);
 
   always_comb begin
     if (stage[1]) begin
-      square_operand = 13'(reduced_im);
+      square_operand = 15'(reduced_im);
     end else if (stage[2]) begin
       square_operand = reduced_sum;
     end else begin
-      square_operand = 13'(reduced_re);
+      square_operand = 15'(reduced_re);
     end
   end
 
-  // cross terms once each, doubled by their position
-  function automatic logic [24:0] square(input logic [12:0] value);
-    logic [24:0] total;
+  // cross terms once each, doubled by their position; the input is at most 2^14
+  function automatic logic [28:0] square(input logic [14:0] value);
+    logic [28:0] total;
     total = '0;
-    for (int position = 0; position < 13; position++) begin
+    for (int position = 0; position < 15; position++) begin
       total[2 * position] = value[position];
     end
-    for (int position = 0; position < 12; position++) begin
-      total = total + ((value[position] ? 25'(value >> (position + 1)) : 25'd0) << (2 * position + 2));
+    for (int position = 0; position < 14; position++) begin
+      total = total + ((value[position] ? 29'(value >> (position + 1)) : 29'd0) << (2 * position + 2));
     end
     return total;
   endfunction
 
   // two stages, as the shared multiplier
   always_ff @(posedge clk) begin
-    square_input <= square_operand[12] ? 13'(-square_operand) : 13'(square_operand);
+    square_input <= square_operand[14] ? 15'(-square_operand) : 15'(square_operand);
     square_value <= square(square_input);
   end
 
   // y = x'^2 and p = |x'|^2, rounded and scaled by 2^-8, with 2 I'Q' = (I' + Q')^2 - I'^2 - Q'^2
-  logic [22:0] square_re;
-  logic [23:0] power_total;
-  logic [23:0] power_raw;
-  logic [24:0] power_sum;
-  logic signed [24:0] square_difference;
-  logic signed [25:0] twice_cross;
+  logic [26:0] square_re;
+  logic [27:0] power_total;
+  logic [27:0] power_raw;
+  logic [28:0] power_sum;
+  logic signed [28:0] square_difference;
+  logic signed [29:0] twice_cross;
   logic [14:0] power;
   logic signed [15:0] lag_re_now;
   logic signed [15:0] lag_im_now;
 
-  assign power_raw = 24'(square_re) + 24'(square_value[22:0]);
-  assign power_sum = 25'(power_raw) + 25'd128;
-  assign square_difference = $signed(25'(square_re)) - $signed(25'(square_value[22:0])) + 25'sd128;
-  assign twice_cross = $signed(26'(square_value)) - $signed(26'(power_total)) + 26'sd128;
+  assign power_raw = 28'(square_re) + 28'(square_value[26:0]);
+  assign power_sum = 29'(power_raw) + 29'd128;
+  assign square_difference = $signed(29'(square_re)) - $signed(29'(square_value[26:0])) + 29'sd128;
+  assign twice_cross = $signed(30'(square_value)) - $signed(30'(power_total)) + 30'sd128;
 
   // the previous sample of each element: y, T p and whether p was nonzero
   logic signed [15:0] previous_re [4];
@@ -170,12 +170,18 @@ module acq (
       end
     end else begin
       if (stage[2]) begin
-        square_re <= square_value[22:0];
+        square_re <= square_value[26:0];
       end
       if (stage[3]) begin
         power_total <= power_raw;
-        power <= power_sum[24:8] > 17'd32767 ? 15'd32767 : power_sum[22:8];
-        lag_re_now <= 16'(square_difference >>> 8);
+        power <= power_sum[28:8] > 21'd32767 ? 15'd32767 : power_sum[22:8];
+        if (square_difference >>> 8 > 29'sd32767) begin
+          lag_re_now <= 16'sd32767;
+        end else if (square_difference >>> 8 < -29'sd32768) begin
+          lag_re_now <= -16'sd32768;
+        end else begin
+          lag_re_now <= 16'(square_difference >>> 8);
+        end
         lag_minus <= -(17'(previous_re[element[3]]) + 17'(previous_im[element[3]]));
         lag_turn <= 17'(previous_im[element[3]]) - 17'(previous_re[element[3]]);
         lag_re <= previous_re[element[3]];
@@ -184,9 +190,9 @@ module acq (
         live_before <= previous_live[element[3]];
       end
       if (stage[4]) begin
-        if (twice_cross >>> 8 > 26'sd32767) begin
+        if (twice_cross >>> 8 > 30'sd32767) begin
           lag_im_now <= 16'sd32767;
-        end else if (twice_cross >>> 8 < -26'sd32768) begin
+        end else if (twice_cross >>> 8 < -30'sd32768) begin
           lag_im_now <= -16'sd32768;
         end else begin
           lag_im_now <= 16'(twice_cross >>> 8);
@@ -313,7 +319,8 @@ module acq (
     end
   end
 
-  // coherence: 16 |Zb| >= T Eb with |Zb| ~ max + min / 2, then K blocks in a row
+  // coherence: 16 |Zb| >= T Eb and T Eb >= 256 T with |Zb| ~ max + min / 2, then K blocks in a row
+  // below Eb = 256, four rounding steps of q per lag product, Zb and Eb are mostly rounding
   // max + min / 2 is the larger of re + im / 2 and im + re / 2
   logic [37:0] size_re;
   logic [37:0] size_im;
@@ -332,7 +339,7 @@ module acq (
   assign block_first = end_index - 10'd15;
   assign estimate_re = 39'(size_re) + 39'(size_im >> 1);
   assign estimate_im = 39'(size_im) + 39'(size_re >> 1);
-  assign coherent = block_live
+  assign coherent = block_live && block_energy >= {30'd0, cfg_det_threshold, 8'd0}
     && ({3'd0, estimate_re, 4'd0} >= block_energy || {3'd0, estimate_im, 4'd0} >= block_energy);
 
   always_ff @(posedge clk or negedge rst_n) begin
