@@ -460,9 +460,9 @@ independent noise with a standard deviation of 2 to 100 LSB at the ADC passes th
 7% of blocks and is never declared in 125 ms at any of 15 levels, while a burst at 5 dB over 8 LSB
 of noise (an IF amplitude of 10 LSB at the ADC) is declared as often as over 16 or 42 LSB (test
 cases' description, Operating figures). A T of 0 removes the floor with the threshold. Noise that
-is the same on all four elements looks like a source on the boresight: it passes the test in about
-40% of blocks above a standard deviation of about 12 LSB at the ADC, and the test cases keep it
-lower.
+is the same on all four elements looks like a source on the boresight and passes the test in about
+40% of blocks above a standard deviation of about 12 LSB at the ADC, so the test cases keep such
+noise lower.
 
 At the declaration the vectoring CORDIC takes Zacc and gives theta = 2w, the angle of -Zacc, as a
 16-bit binary angle (65,536 is one turn). The frequency word is f = theta >> 1 (62.5 Hz an LSB,

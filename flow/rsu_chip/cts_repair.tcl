@@ -596,6 +596,10 @@ global_connect
 # A front end's pin stands for its registers, at its arrival plus the least
 # and the most latency of its timing view. The scan lockup latches count as
 # registers, since they were left out and arrived up to 1.4 ns early.
+# A front end's range is taken 0.1 ns early, so that its latest register
+# lands 0.1 ns above the target. Its earliest pin, the snapshot memory, sits
+# about 0.37 ns ahead of that register, and aimed at the target it was the
+# chip's earliest sink, 0.41 ns below the target (rsu_chip trial t22).
 proc shift_leaves {} {
   set_case_analysis 1 $::test_selects
   set leaves [dict create]
@@ -611,7 +615,7 @@ proc shift_leaves {} {
     }
     if {[$master isBlock]} {
       lassign [block_latency_range [$master getName] [[$iterm getMTerm] getName] slow] low high
-      dict set leaves $iterm [list [expr {$arrival + $low}] [expr {$arrival + $high}]]
+      dict set leaves $iterm [list [expr {$arrival + $low - 0.1}] [expr {$arrival + $high - 0.1}]]
     } else {
       dict set leaves $iterm [list $arrival $arrival]
     }

@@ -123,6 +123,37 @@ proc scan_lockup {name data clock x y} {
   return $output
 }
 
+# Each chain takes a quarter of each tree, extended to the next flip-flop
+# that can end a segment. On rsu_chip route 16's placement the second
+# quarter of the adc tree held only synchronizer first stages.
+foreach domain $domains {
+  set count [llength $members($domain)]
+  set from 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set to [expr {max(($chain + 1) * $count / $chains - 1, $from - 1)}]
+    if {$chain == $chains - 1} {
+      set to [expr {$count - 1}]
+    }
+    set ends 0
+    for {set index $from} {$index <= $to} {incr index} {
+      if {![scan_first_stage [lindex $members($domain) $index] $domain]} {
+        set ends 1
+      }
+    }
+    if {$to >= $from && !$ends} {
+      for {set index [expr {$to + 1}]} {$index < $count} {incr index} {
+        if {![scan_first_stage [lindex $members($domain) $index] $domain]} {
+          set to $index
+          break
+        }
+      }
+    }
+    set end($chain,$domain) $to
+    set from [expr {$to + 1}]
+  }
+  set start($domain) 0
+}
+
 set latches 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set front_end [$block findInst u_fe$chain]
@@ -135,13 +166,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # this chain's quarter of each tree
   set segments {}
   foreach domain $domains {
-    set count [llength $members($domain)]
-    set from [expr {$chain * $count / $chains}]
-    set to [expr {($chain + 1) * $count / $chains - 1}]
-    set segment [lrange $members($domain) $from $to]
+    set segment [lrange $members($domain) $start($domain) $end($chain,$domain)]
     if {[llength $segment]} {
       lappend segments $domain $segment
     }
+    set start($domain) [expr {$end($chain,$domain) + 1}]
   }
   if {![llength $segments]} {
     continue
