@@ -152,7 +152,7 @@ registered product, so a product is ready two cycles after its operands.
 
 At 12 taps the front end passes up to about 1.5 MHz with less selectivity than at 16, so the model
 needs 12 dB per element within the 232 kHz offset of the uplink assumptions, against 9 dB at 16
-taps. Even there a few bursts in 6,000 are lost (test cases' description, section Tolerances), and
+taps. Even there not every burst is decoded (test cases' description, section Tolerances), and
 bursts below 12 dB or beyond 232 kHz are decoded as a rule but not guaranteed.
 
 Clocks and modes
@@ -456,13 +456,13 @@ Zb fits 38 bits, T Eb 46 bits and Zacc, the sum of the K block values of Z, 42 b
 The energy floor keeps the rounding of y and p out of the test. Where a block's Eb is below 256, an
 average q below 4 over its 64 products, most y and p are 0, 1 or 2, a single product already
 satisfies the first condition and independent noise is declared. With the floor, in the model,
-independent noise with a standard deviation of 2 to 100 LSB at the ADC passes the test in at most
-7% of blocks and is never declared in 125 ms at any of 15 levels, while a burst at 5 dB over 8 LSB
-of noise (an IF amplitude of 10 LSB at the ADC) is declared as often as over 16 or 42 LSB (test
-cases' description, Operating figures). A T of 0 removes the floor with the threshold. Noise that
-is the same on all four elements looks like a source on the boresight: it passes the test in about
-40% of blocks above a standard deviation of about 12 LSB at the ADC, and the test cases keep it
-lower.
+independent noise with a standard deviation of 2 to 100 LSB at the ADC passes the test at the
+default T in at most 7% of blocks and is never declared in 125 ms at any of 15 levels. A burst at
+5 dB over 8 LSB of noise (an IF amplitude of 10 LSB at the ADC) is decoded nearly as often as over
+16 or 42 LSB (test cases' description, section Tolerances). A T of 0 removes the floor with the
+threshold. Noise that is the same on all four elements looks like a source on the boresight: it
+passes the test in about 40% of blocks above a standard deviation of about 12 LSB at the ADC, and
+the test cases keep it lower.
 
 At the declaration the vectoring CORDIC takes Zacc and gives theta = 2w, the angle of -Zacc, as a
 16-bit binary angle (65,536 is one turn). The frequency word is f = theta >> 1 (62.5 Hz an LSB,
@@ -837,10 +837,11 @@ carrier tolerance                   plus and minus 40 ppm at 5.8 GHz, 232 kHz
 offset range of the estimator       plus and minus 1.024 MHz
 ==================================  ===================================================
 
-With the default ``DET`` the reference model decodes 5,999 of 6,000 bursts at 12 dB SNR per element
-in the 4.096 MHz band (5,984 at 9 dB with a threshold of 6), and it needs a gap of 256 ADC cycles
-(7.8 us) between bursts. These operating figures and the tolerances that the benches apply are listed in the test
-cases' description, section Tolerances.
+With the default ``DET`` the reference model decodes nearly every burst from 12 dB SNR per element
+in the 4.096 MHz band (from 9 dB with a threshold of 6), and it needs a gap of 256 ADC cycles
+(7.8 us) between bursts. These operating figures, taken at noise levels of 8, 16 and 42 LSB at the
+ADC, and the tolerances that the benches apply are listed in the test cases' description, section
+Tolerances.
 
 Floorplan
 ---------

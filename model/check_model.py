@@ -26,19 +26,27 @@ def check(condition, text):
         failures.append(text)
 
 
-def burst_adc(bits, offset, snr, angles=(0.0, 0.0, 0.0), seed=1, lead=2048, tail=2048):
+def burst_adc(bits, offset, snr, angles=(0.0, 0.0, 0.0), seed=1, lead=2048, tail=2048, noise=None):
     generator = np.random.default_rng(seed)
     chips = model.fm0_chips(bits)
     phase = model.fsk_phase(chips, offset)
     length = lead + phase.size + tail
     t = np.arange(length)
-    sigma = AMPLITUDE * np.sqrt(2.0 / 10 ** (snr / 10))
+
+    # amplitude fixed unless a noise level is given
+    if noise is None:
+        amplitude = AMPLITUDE
+        sigma = AMPLITUDE * np.sqrt(2.0 / 10 ** (snr / 10))
+    else:
+        amplitude = noise * np.sqrt(10 ** (snr / 10) / 2)
+        sigma = noise
+
     span = slice(lead, lead + phase.size)
     adc = []
     for element in range(model.ELEMENTS):
         x = generator.normal(0.0, sigma, length)
         relative = 0.0 if element == 0 else angles[element - 1]
-        x[span] += AMPLITUDE * np.cos(np.pi / 2 * t[span] + phase + 0.4 + relative)
+        x[span] += amplitude * np.cos(np.pi / 2 * t[span] + phase + 0.4 + relative)
         adc.append(model.quantize_adc(x))
     return adc, lead
 
