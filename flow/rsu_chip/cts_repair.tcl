@@ -741,6 +741,44 @@ proc place_delays {net added} {
   }
 }
 
+# latest branches
+# The balance raises every branch to the latest sink, so the few sinks
+# above the rest set the insertion delay of all. Each tree buffer above a
+# sink that lies more than 0.03 ns over the 99.5th percentile goes one size
+# up, three times over. On rsu_chip route 16's placement registers of
+# u_demod sat 0.2 ns above the rest behind three small buffers.
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set upsized 0
+for {set round 0} {$round < 3} {incr round} {
+  set leaves [shift_leaves]
+  set highs [lsort -real [lmap range [dict values $leaves] {lindex $range 1}]]
+  set bulk [lindex $highs [expr {int(0.995 * ([llength $highs] - 1))}]]
+  set done [dict create]
+  dict for {iterm range} $leaves {
+    if {[lindex $range 1] <= $bulk + 0.03} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+        break
+      }
+      set inst [$driver getInst]
+      set index [lsearch $sizes [[$inst getMaster] getName]]
+      if {![dict exists $done [$inst getName]] && $index >= 0 && $index < [llength $sizes] - 1} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+        dict set done [$inst getName] 1
+        incr upsized
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::info FLW 967 "$upsized tree buffers above the latest sinks sized up."
+
 # one insertion target
 # Every branch is brought up to the latest sink of all, from the pad down,
 # by buffers at the highest point where all of its sinks are early, with
