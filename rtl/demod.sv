@@ -508,7 +508,8 @@ module demod (
         flush <= 1'b0;
       end else if (take && combined_first) begin
         state <= HUNT;
-        window <= '0;
+        // ones, so that the flag's leading zero must be decoded, not taken from the clear
+        window <= 8'hFF;
         bit_chip <= '0;
       end else if (ending) begin
         active <= 1'b0;
