@@ -113,8 +113,14 @@ def fe_cases(folder, taps):
 # chip
 
 NOISE_SIGMA = 40.0
+# identical noise on every bus has a quarter of the averaging, so it is kept low
 TONE_NOISE_SIGMA = 8.0
+FLOOR_NOISE_SIGMA = 16.0
+GAIN_SPREAD_DB = 1.5
 LEAD_IN = 4096
+# 6 ms, long enough for about three declarations of such noise by a coherence test without the
+# energy floor
+FLOOR_LEAD_IN = 196608
 MIN_GAP = 256
 ALIGNMENTS = 64
 FREQUENCY_LIMIT = 1280
@@ -175,11 +181,9 @@ def place(bursts, gaps, lead_in=LEAD_IN, tail=LEAD_IN):
     return bursts[-1].stop + 1 + tail
 
 
-def synthesize(bursts, length, seed, same=False):
+def synthesize(bursts, length, seed, sigma, same=False, gain_spread=GAIN_SPREAD_DB):
     generator = np.random.default_rng(seed)
     t = np.arange(length)
-    # identical noise on every bus has a quarter of the averaging, so it is kept low
-    sigma = TONE_NOISE_SIGMA if same else NOISE_SIGMA
     noise = [generator.normal(0.0, sigma, length) for _ in range(model.ELEMENTS)]
     if same:
         noise = [noise[0]] * model.ELEMENTS
@@ -189,7 +193,10 @@ def synthesize(bursts, length, seed, same=False):
         span = slice(burst.start, burst.stop + 1)
         amplitude = sigma * np.sqrt(10 ** (burst.snr / 10) / 2)
         common = generator.uniform(0, 2 * np.pi)
-        gains = np.ones(model.ELEMENTS) if same else 10 ** (generator.uniform(-1.5, 1.5, model.ELEMENTS) / 20)
+        if same or gain_spread == 0:
+            gains = np.ones(model.ELEMENTS)
+        else:
+            gains = 10 ** (generator.uniform(-gain_spread, gain_spread, model.ELEMENTS) / 20)
         for element in range(model.ELEMENTS):
             relative = 0.0 if element == 0 else burst.angles[element - 1]
             signals[element][span] += gains[element] * amplitude * np.cos(
@@ -460,24 +467,51 @@ def scenario_replay(generator):
     return bursts, [2048] * len(bursts), model.DEFAULT_THRESHOLD
 
 
+def scenario_floor(generator):
+    bursts = []
+    gaps = []
+    for number in range(16):
+        identifier = int(generator.integers(1, 1 << 32))
+        length = int(generator.integers(4, 17))
+        angles = generator.uniform(0, 2 * np.pi, 3)
+        bursts.append(Burst(random_payload(generator, length, identifier), generator.uniform(-232e3, 232e3),
+                            angles, 14.0))
+        gaps.append(int(generator.integers(600, 9001)))
+    return bursts, gaps, model.DEFAULT_THRESHOLD
+
+
+class Scenario:
+    def __init__(self, name, builder, seed, sigma=NOISE_SIGMA, same=False, lead_in=LEAD_IN,
+                 gain_spread=GAIN_SPREAD_DB):
+        self.name = name
+        self.builder = builder
+        self.seed = seed
+        self.sigma = sigma
+        self.same = same
+        self.lead_in = lead_in
+        self.gain_spread = gain_spread
+
+
 OFFSETS_THRESHOLD = 6
 SCENARIOS = (
-    ("workload", scenario_workload, 101),
-    ("edges", scenario_edges, 102),
-    ("offsets", scenario_offsets, 103),
-    ("tone", scenario_tone, 104),
-    ("collide", scenario_collide, 105),
-    ("replay", scenario_replay, 106),
+    Scenario("workload", scenario_workload, 101),
+    Scenario("edges", scenario_edges, 102),
+    Scenario("offsets", scenario_offsets, 103),
+    Scenario("tone", scenario_tone, 104, sigma=TONE_NOISE_SIGMA, same=True),
+    Scenario("collide", scenario_collide, 105),
+    Scenario("replay", scenario_replay, 106),
+    Scenario("floor", scenario_floor, 107, sigma=FLOOR_NOISE_SIGMA, lead_in=FLOOR_LEAD_IN, gain_spread=0.0),
 )
 
 
 def chip_cases(folder, taps):
     worst = {"frequency": 0, "angle": 0, "level": 0.0, "frequency_error": 0, "angle_error": 0}
-    for name, builder, seed in SCENARIOS:
-        generator = np.random.default_rng(seed)
-        bursts, gaps, threshold = builder(generator)
-        length = place(bursts, gaps)
-        adc = synthesize(bursts, length, seed, same=(name == "tone"))
+    for scenario in SCENARIOS:
+        name = scenario.name
+        generator = np.random.default_rng(scenario.seed)
+        bursts, gaps, threshold = scenario.builder(generator)
+        length = place(bursts, gaps, lead_in=scenario.lead_in)
+        adc = synthesize(bursts, length, scenario.seed, scenario.sigma, scenario.same, scenario.gain_spread)
         spreads = analyze(name, adc, bursts, taps, threshold)
         bench_values(name, adc, bursts, taps, threshold)
         words = (adc[3] & 0x3FF) << 30 | (adc[2] & 0x3FF) << 20 | (adc[1] & 0x3FF) << 10 | (adc[0] & 0x3FF)
