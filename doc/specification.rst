@@ -564,8 +564,9 @@ CRC              16           CRC-16/X-25 over length and payload, low byte firs
 
 Bytes go LSB first on air and there is no bit stuffing. CRC-16/X-25 uses the reflected polynomial
 0x1021, initial value 0xFFFF and final XOR 0xFFFF (check value 0x906E for the ASCII string
-``123456789``). The flag must end within 96 decoded bits of the start of pass 2, and L outside 4 to 64
-aborts the frame. A frame holds at most 8 + 8 + 512 + 16 = 544 bits after the preamble, flag
+``123456789``). The flag is matched on the last eight decoded bits, so it needs eight decoded bits
+of pass 2 (the window starts at all ones). The flag must end within 96 decoded bits of the start of
+pass 2, and L outside 4 to 64 aborts the frame. A frame holds at most 8 + 8 + 512 + 16 = 544 bits after the preamble, flag
 included. It ends exactly 8 + 8 L + 16 bits after its flag, so the length check also enforces this
 bound. The longest burst is 576 bits or 1.125 ms.
 
