@@ -787,14 +787,17 @@ utl::info FLW 967 "$upsized tree buffers above the latest sinks sized up."
 # multiplexers, so the balance runs in shift, from the core clock pad, where
 # all three trees count as one. Each chain ends in a strong buffer, which drives what its
 # load's net drove. A first pass adds the whole steps that every branch
-# lacks, and a second one rounds each branch to the nearest step, so that a
-# branch lands within half a step of the target either way: a front end's
-# snapshot memory pin sits 0.37 ns ahead of its registers, and a whole step
-# more below the target took most of the skew (rsu_chip trial t17i, 0.546 ns).
+# lacks, and a second one adds a step where a branch lacks more than 0.65 of
+# one. A step is 0.15 ns in both passes, about what a chain buffer adds:
+# with 0.12 ns in the second pass each added buffer overshot, and the
+# legalization and repair after the balance add more, so the second pass
+# leans below the target. A whole step more below the target took most of
+# the skew in rsu_chip trial t17i (0.546 ns), since a front end's snapshot
+# memory pin sits 0.37 ns ahead of its registers.
 set ::delay_index 0
 set ::delay_buffers 0
 set pad_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
-foreach {pass step rounding} {1 0.15 0.0 2 0.12 0.5} {
+foreach {pass step rounding} {1 0.15 0.0 2 0.15 0.35} {
   set ::step $step
   set ::rounding $rounding
   set ::leaves [shift_leaves]
