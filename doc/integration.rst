@@ -632,3 +632,16 @@ records. In short, for rsu_chip route 12 with rsu_fe route 6 (release 1.1):
 - The timing views of ``rsu_fe`` were written from the block's extraction at nominal capacitance
   for every corner, and their clock latency leaves the register arrivals at the slow corner up to
   0.15 ns below the flat figures. The top was built and signed off on these views.
+
+Open at the current commit, beyond release 1.1's list:
+
+- Acquisition on noise. With ``DET.threshold`` = 6, independent noise above the energy floor passes
+  the block test in about 24% of blocks and the model declares it up to once in 125 ms, and at 9 dB a run of noise blocks can lead into a preamble (21 of 6,000
+  bursts lost at 16 LSB of noise). Noise that is the same on all four buses passes in about 40% of
+  blocks at the default threshold above 12 LSB (specification, acq).
+- The ``noise_floor`` test covers one noise level (16 LSB), one SNR (14 dB), ``DET`` = 0x808, the
+  default coefficients and the bench's one alignment. It polls ``STATUS`` outside the bursts only.
+  Whether the ``acq`` before its repair declares noise within the test's 6 ms of noise depends on the
+  draw (once in the recorded run).
+- The chip bench's runs take 63 to 67 s in all, against the 40 s at which the sign-off notes that
+  gatesim and mutants slow down.

@@ -430,3 +430,26 @@ specification's uncertainty; hold before the clock tree is shown for reference o
      - not run
      - see record
      - ``rsu_chip_route_15.rst``
+   * - chip trials t23 to t28
+     - rsu_chip
+     - tree stage on the placements of the ``acq`` and ``demod`` repairs: latest sinks before the
+       balance, buffers above them sized up, second balancing pass at 0.15 ns a step
+     - see record
+     - see record
+     - see record
+     - not run
+     - not run
+     - see record
+     - ``rsu_chip_route_16.rst``
+   * - chip route 16
+     - rsu_chip
+     - global route at d62c1b5 on rsu_fe route 7, after the ``acq`` and ``demod`` repairs; core_clk
+       2.951 to 3.362 ns (skew 0.411 ns) at the global route; detailed route, ECO, GDS and sign-off
+       not finished at the time of the record
+     - -0.110 (global route)
+     - -0.310
+     - -0.052 (global route)
+     - 0
+     - not run
+     - not run
+     - ``rsu_chip_route_16.rst``

@@ -10,29 +10,28 @@ chip: the top `rsu_chip` with the pad ring and three SRAMs, and four copies of t
 
 ![rsu_chip final layout, rsu_chip route 15](runs/rsu_chip_route_15.png)
 
-The chip is not signed off. Its current layout is rsu_chip route 15, built with the make targets of
-commit 0ab9ee4 on rsu_fe route 7 (the run record gives the steps). rsu_fe gives SIGNOFF PASS.
-rsu_chip gives SIGNOFF FAIL with 26 checks passing. Its two failed items are the pending rows of
-route 14's misses (removal in `shift` and `time_tick`'s synchronizer), which the command asks to
-remove because nothing fails under them any more: the flow fixes of commit e6f3c44 cleared both, and
-the rows were removed after the run. The routing item's tool row and the top's mutant bar (25 of 30)
-are open. Setup is +0.2401 ns and hold +0.0478 ns at sign-off, and the flat timing check passes in
-both modes at both corners. The flat clocks miss the insertion and skew targets at the slow corner
-(core_clk 3.939 ns and 0.704 ns, scan_clk 0.789 ns of skew in `shift`), which route 14 met
-(3.333 ns and 0.545 ns). Route 15's placement split a gated group of `u_cmd`'s registers across the
-data table, and the chains round the table on that tree raised the top's balancing target by
-0.25 ns. A tree-stage fix, tried up to the global route (trials t20 and t22 in the run record),
-is in the flow from commit fbee622 on and has not been through a layout run, so `make` now builds a
-different tree from route 15's. Each open item stands in `signoff/pending` with its figure and
-cause.
+The chip is not signed off, and the RTL of this commit has no finished layout yet. rsu_chip route 16,
+the layout of the two repairs below, runs with the make targets of commit d62c1b5 on rsu_fe route 7.
+It has reached its global route with overflow 0, setup -0.110 ns before the ECO rounds and core_clk
+at 2.951 to 3.362 ns (skew 0.411 ns) at the slow corner; its detailed route, ECO rounds, GDS and
+sign-off have not finished (run record rsu_chip route 16). rsu_fe route 7 gives SIGNOFF PASS again
+at this commit. The picture and the table below are of route 15, the last finished layout, built
+from commit 0ab9ee4, whose `acq` and `demod` are the ones before the repairs. Route 15 gave SIGNOFF
+FAIL with 26 checks passing, failing only on two pending rows since removed, and missed the clock
+targets at the slow corner (core_clk 3.939 ns and 0.704 ns, scan_clk 0.789 ns of skew in `shift`),
+which route 14 met (3.333 ns and 0.545 ns). The tree stage has changed since (trials t20 to t28 in
+the run records of routes 15 and 16). Each open item stands in `signoff/pending` with its figure and
+cause, the clock targets included.
 
-The top's RTL carries five repairs since route 13, each with a run of the chip bench that failed
+The top's RTL carries seven repairs since route 13, each with a run of the chip bench that failed
 before it: a host-link `RESET` acts while a command is unanswered, so a host can always bring the
 link back (`recovery`); pass 2 is decoded from its first chip (`late_search`); the front ends stop
 only after the search has confirmed a stop without a declaration (`drain`); the replay figures count
-to catch-up (`replay`); and a `CTRL` write that clears `search_en` waits for the samples in flight,
-so that a burst declared against it finishes (`search_off`, route 15). No ECO patch or metal change
-stands beside the flow: every result comes from `make`.
+to catch-up (`replay`); a `CTRL` write that clears `search_en` waits for the samples in flight,
+so that a burst declared against it finishes (`search_off`, route 15); `acq` no longer takes the
+rounding of a weak noise floor for coherence, and `demod` needs eight decoded bits for the flag
+(`noise_floor`, route 16). No ECO patch or metal change stands beside the flow: every result comes
+from `make`.
 
 Release 1.1 (the release note in doc/) is one `make signoff` from a clean checkout of commit 8f860bb
 in an empty build folder, which built rsu_fe route 6 and rsu_chip route 12 with SIGNOFF OPEN at the
@@ -55,7 +54,7 @@ met that path without an RTL change, after repair on fresh global routes, so the
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off, rsu_fe | SIGNOFF PASS, both modes | SIGNOFF PASS, 30 checks, within 2% of its recorded row (rsu_fe route 7 in the build folder) | rsu_chip route 15 | eabf12b |
+| sign-off, rsu_fe | SIGNOFF PASS, both modes | SIGNOFF PASS, 30 checks, within 2% of its recorded row (rsu_fe route 7 in the build folder) | rsu_chip route 16 | d62c1b5 |
 | sign-off, rsu_chip | SIGNOFF PASS, both modes | SIGNOFF FAIL, 26 checks pass (DRC with the coverage windows, LVS, antenna, IR, gatesim, equivalence, clocks); failed only on the two pending rows of route 14's misses, which nothing fails under any more (rows removed after the run); open: routing (tool row) and mutants (25 of 30) | rsu_chip route 15 | 0ab9ee4 |
 | setup at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | rsu_fe +0.530 ns; rsu_chip +0.2401 ns routed and extracted | rsu_chip route 15 | 0ab9ee4 |
 | hold at slow and fast | >= 0 | rsu_fe +0.042 ns; rsu_chip +0.0478 ns (route 14: removal -0.037 ns in `shift`) | rsu_chip route 15 | 0ab9ee4 |
@@ -63,11 +62,11 @@ met that path without an RTL change, after repair on fresh global routes, so the
 | clock-domain crossings | every crossing through a listed scheme | every crossing passes at both levels; rsu_chip's check failed only on route 14's pending row for `time_tick`'s synchronizer, whose scan segment end is gone | rsu_chip route 15 | 0ab9ee4 |
 | front-end output rate | <= 8 ADC cycles per output | 8 | rsu_fe bench, workload run | 4a93415 |
 | replay throughput | <= 3.0 core cycles per element sample | 3.0 | rsu_chip bench, workload run | 0ab9ee4 |
-| standard cells | about 32,000 | 71,955 logic cells (4 x 10,463 + 30,103 at the top), `FIR_TAPS` = 12 | synthesis of rsu_chip route 15 | 0ab9ee4 |
+| standard cells | about 32,000 | 72,488 logic cells (4 x 10,463 + 30,636 at the top), `FIR_TAPS` = 12 | placement of rsu_chip route 16 | d62c1b5 |
 | core utilization | 53% flat, at RTL freeze | 52.66%, final databases (route 14: 52.45%) | `make check-utilization`, rsu_chip route 15 | 0ab9ee4 |
 | static IR drop | 3% per rail, 1.0% in rsu_fe | rsu_fe 0.031% (0.369 mV on VDD); rsu_chip 0.232% (2.78 mV on VDD) at the frozen die's 4 source points a rail | sign-off's ir check, rsu_chip route 15 | 0ab9ee4 |
 | current density | DC limits of the technology LEF | rsu_fe 8.92%, rsu_chip 50.45% of the limit at most (a Metal1 rail on VSS; the worst VDD rail, 45.89%, is at (1540.3, 2498.6) um, under the clock pads) | `make check-current`, rsu_chip route 15 | 0ab9ee4 |
-| skew 0.6 ns, insertion 3.5 ns | per domain, SRAM pins included | miss at the slow corner: core_clk 3.236 to 3.939 ns (skew 0.704 ns) in `func`, scan_clk 3.939 ns and 0.789 ns in `shift`; adc_clk 3.362 and 0.518 ns, host_clk 3.188 and 0.287 ns pass; fast: 1.663 ns and 0.316 ns at most, pass (route 14 met every figure: core_clk 3.333 ns, 0.545 ns) | `make check-clocks`, rsu_chip route 15 | 0ab9ee4 |
+| skew 0.6 ns, insertion 3.5 ns | per domain, SRAM pins included | route 15 missed at the slow corner: core_clk 3.236 to 3.939 ns (skew 0.704 ns) in `func`, scan_clk 3.939 ns and 0.789 ns in `shift`; adc_clk 3.362 and 0.518 ns, host_clk 3.188 and 0.287 ns pass; fast: 1.663 ns and 0.316 ns at most, pass (route 14 met every figure: core_clk 3.333 ns, 0.545 ns). Route 16 at its global route, estimated: core_clk 2.951 to 3.362 ns (0.411 ns), scan_clk 2.945 to 3.391 ns (0.446 ns), not yet checked on a finished layout | `make check-clocks`, rsu_chip route 15; global route of route 16 | 0ab9ee4; d62c1b5 |
 | hold buffers | under 8% of cell area | rsu_fe 1.07%, rsu_chip 1.14% | `make check-hold`, rsu_chip route 15 | 0ab9ee4 |
 | idle power | at most 15% of full load | 13.16%: idle 5.438 mW, full load 41.331 mW (clock trees 77.3% of idle and 52.4% of load), one burst period of the sustained workload, typical parasitics of sign-off (route 14: 13.39%) | `make check-power`, rsu_chip route 15 | 0ab9ee4 |
 | scan | four chains on host pads | four chains flushed on the routed netlist (10,886 flip-flops), rsu_fe's chain on its routed netlist (1,401) | `tests/scan_shift/run.sh`, rsu_chip route 15 | 0ab9ee4 |
