@@ -643,5 +643,9 @@ Open at the current commit, beyond release 1.1's list:
   default coefficients and the bench's one alignment. It polls ``STATUS`` outside the bursts only.
   Whether the ``acq`` before its repair declares noise within the test's 6 ms of noise depends on the
   draw (once in the recorded run).
+- Mutants at the top, on the RTL of this commit: the default draw catches 25 of 30 (bar 85%). The
+  survivors are the link reset count, the queue's ``drop``, the ``ABORTED`` saturation and the
+  trellis metric's bit 0 described above, and bit 2 of a partial sum in ``acq``'s squarer, which
+  changes y or p by one LSB only where their rounding is crossed. No test observes ``acq``'s squares.
 - The chip bench's runs take 63 to 67 s in all, against the 40 s at which the sign-off notes that
   gatesim and mutants slow down.
