@@ -56,6 +56,13 @@ core_clk 2.988 to 3.395 ns after the repair), and t26 did the same from the 98th
 raised the target to 3.233 ns. The front ends' latency ranges are taken 0.1 ns early in the balance
 since e90c516, so that their snapshot memory pins are no longer the earliest sinks.
 
+A further trial, t29 on this placement, also moves a fine clock gate that lies more than 150 um
+from the centre of its registers to that centre (51 gates, ``phase_bank``'s among them). The
+first pass's target fell from 3.363 to 3.186 ns, and after the stage's repair core_clk reached
+2.957 to 3.364 ns (skew 0.407 ns), with setup +0.06 ns and hold +0.03 ns. The change is on branch
+``tree-gate-move`` (615865d) and is not in the flow of this run, since it changes the tree stage's
+inputs and ``make`` would then build the run again from that stage.
+
 Global route
 ------------
 
