@@ -83,10 +83,14 @@ Route 14 went from 3.198 ns at its global route to 3.333 ns at sign-off, route 1
 3.939 ns. At route 14's rise this run lands near the 3.5 ns insertion target, so the targets are
 open until the flat check on the sign-off's parasitics.
 
+The detailed route ended with no violation and no antenna violation after the router's second
+optimization round, 2.506 m of wire. The run started at 19:11, finished the tree stage at 19:24,
+the global route at 19:38 and the detailed route at 20:41.
+
 Not yet run
 -----------
 
-At the time of this record the run was in its detailed route. The ECO rounds, the delay-cell
+At the time of this record the run was in its ECO rounds. The ECO rounds, the delay-cell
 stage, the GDS, the hand-off views, the sign-off of rsu_chip, the flat clock, timing and power
 checks, the strict antenna deck, the scan shift and the reset check have not run on route 16.
 rsu_fe's sign-off ran again on rsu_fe route 7 with SIGNOFF PASS (30 checks, setup +0.5298 ns, hold

@@ -444,8 +444,8 @@ specification's uncertainty; hold before the clock tree is shown for reference o
    * - chip route 16
      - rsu_chip
      - global route at d62c1b5 on rsu_fe route 7, after the ``acq`` and ``demod`` repairs; core_clk
-       2.951 to 3.362 ns (skew 0.411 ns) at the global route; detailed route, ECO, GDS and sign-off
-       not finished at the time of the record
+       2.951 to 3.362 ns (skew 0.411 ns) at the global route; detailed route without violations;
+       ECO, GDS and sign-off not finished at the time of the record
      - -0.110 (global route)
      - -0.310
      - -0.052 (global route)

@@ -12,9 +12,9 @@ chip: the top `rsu_chip` with the pad ring and three SRAMs, and four copies of t
 
 The chip is not signed off, and the RTL of this commit has no finished layout yet. rsu_chip route 16,
 the layout of the two repairs below, runs with the make targets of commit d62c1b5 on rsu_fe route 7.
-It has reached its global route with overflow 0, setup -0.110 ns before the ECO rounds and core_clk
-at 2.951 to 3.362 ns (skew 0.411 ns) at the slow corner; its detailed route, ECO rounds, GDS and
-sign-off have not finished (run record rsu_chip route 16). rsu_fe route 7 gives SIGNOFF PASS again
+Its global route has overflow 0, setup -0.110 ns before the ECO rounds and core_clk at 2.951 to
+3.362 ns (skew 0.411 ns) at the slow corner, and its detailed route ended without violations. Its
+ECO rounds, GDS and sign-off have not finished (run record rsu_chip route 16). rsu_fe route 7 gives SIGNOFF PASS again
 at this commit. The picture and the table below are of route 15, the last finished layout, built
 from commit 0ab9ee4, whose `acq` and `demod` are the ones before the repairs. Route 15 gave SIGNOFF
 FAIL with 26 checks passing, failing only on two pending rows since removed, and missed the clock
