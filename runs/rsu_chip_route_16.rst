@@ -87,6 +87,12 @@ The detailed route ended with no violation and no antenna violation after the ro
 optimization round, 2.506 m of wire. The run started at 19:11, finished the tree stage at 19:24,
 the global route at 19:38 and the detailed route at 20:41.
 
+``runs/rsu_chip_route_16_routed.png`` is the detailed route's database (``flow/rsu_chip/image.tcl`` on
+``5_route.odb``) and ``runs/rsu_chip_route_16_clocks.png`` the tree stage's clock cells and trunks
+(``make chip-clock-image``'s two scripts on ``4_1_cts.odb``). The core logic fills the band below
+the top memories and the east column, and the trunks reach the column's south end past the front
+ends.
+
 Not yet run
 -----------
 
