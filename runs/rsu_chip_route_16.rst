@@ -87,6 +87,28 @@ The detailed route ended with no violation and no antenna violation after the ro
 optimization round, 2.506 m of wire. The run started at 19:11, finished the tree stage at 19:24,
 the global route at 19:38 and the detailed route at 20:41.
 
+Before the ECO rounds the functional round's own extraction of the routed database gives setup
++0.008 ns and hold -0.030 ns at the slow corner and hold -0.040 ns at the fast corner (route 15:
+-0.274, +0.035 and -0.033 ns). The top's clock arrivals on that extraction, with the front ends'
+latency ranges from their slow view (``clock_arrivals.tcl``'s report, run by hand on
+``5_route.odb`` and ``eco_func_slow.spef``)::
+
+    clock arrivals, routed, extracted, func, corner slow (ns from the clock pad)
+    adc_clk      all           74   2.814   3.066   3.269  skew 0.455
+    core_clk     all         5002   3.108   3.378   3.559  skew 0.451
+    host_clk     all          240   2.903   2.979   3.081  skew 0.178
+    clock arrivals, routed, extracted, shift
+    core_clk     all         5316   3.108   3.374   3.572  skew 0.464
+
+Skew holds the target with 0.14 ns to spare, and insertion is 0.06 to 0.07 ns over 3.5 ns. The
+latest sinks are ``u_fe1``'s core clock pin, whose latest register the balance aims 0.1 ns above
+the target, at 3.559 ns, and ``u_table``'s ``read_data`` and ``read_key`` registers beside the
+table memories near the clock entry, at 3.540 to 3.556 ns, which reach that level only through
+the delay chains that the balance put in front of them. The flat check on the sign-off's
+parasitics decides. Three changes would lower the level without touching skew's margin much: a
+smaller lead for the front ends, a pass that takes a delay buffer back from a branch that ends
+above the target, and t29's gate move.
+
 ``runs/rsu_chip_route_16_routed.png`` is the detailed route's database (``flow/rsu_chip/image.tcl`` on
 ``5_route.odb``) and ``runs/rsu_chip_route_16_clocks.png`` the tree stage's clock cells and trunks
 (``make chip-clock-image``'s two scripts on ``4_1_cts.odb``). The core logic fills the band below
