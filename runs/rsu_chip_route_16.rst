@@ -63,6 +63,16 @@ first pass's target fell from 3.363 to 3.186 ns, and after the stage's repair co
 ``tree-gate-move`` (615865d) and is not in the flow of this run, since it changes the tree stage's
 inputs and ``make`` would then build the run again from that stage.
 
+Trial t30 adds to t29 a front-end lead of 0.05 ns instead of 0.1 ns and a pass after the balance
+that takes the first buffer of a delay chain back where its branch ends more than half a step
+above the target (one buffer on this placement). After the stage's repair core_clk reached 2.828
+to 3.304 ns (skew 0.476 ns), setup +0.05 ns and hold +0.03 ns. At t30's global route (overflow 0,
+3.311 m of wire) core_clk is at 2.761 to 3.258 ns (skew 0.497 ns) in both modes, adc_clk 0.415 ns
+and host_clk 0.259 ns of skew, with setup -0.017 ns and hold +0.028 ns. Route 16 rose 0.197 ns
+from its global route to its routed extraction, which would put t30 at about 3.46 ns. The change
+is the second commit on branch ``tree-gate-move`` (784adec). The share of each of t30's changes
+was not measured apart.
+
 Global route
 ------------
 
