@@ -125,10 +125,21 @@ above the target, and t29's gate move.
 the top memories and the east column, and the trunks reach the column's south end past the front
 ends.
 
+The ECO rounds ran from 20:41. Their own reports, slow corner, worst setup and hold::
+
+    func:        before: max +0.008  min -0.030 (fast min -0.040)
+                 after:  max -0.203  min +0.021 (fast min -0.008)
+    shift:       after:  min -0.007
+    shift_held:  after:  min -0.007 (fast min +0.047)
+    func_held:   before: max -0.378 (tns -1.108)  min +0.059
+
+The functional round left setup worse than it found it, and the held functional round was still
+repairing at 23:10, against route 15's 13:56 for the same round. The cause was not read.
+
 Not yet run
 -----------
 
-At the time of this record the run was in its ECO rounds. The ECO rounds, the delay-cell
+At the time of this record the run was in its last ECO round. The ECO rounds, the delay-cell
 stage, the GDS, the hand-off views, the sign-off of rsu_chip, the flat clock, timing and power
 checks, the strict antenna deck, the scan shift and the reset check have not run on route 16.
 rsu_fe's sign-off ran again on rsu_fe route 7 with SIGNOFF PASS (30 checks, setup +0.5298 ns, hold
