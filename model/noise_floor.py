@@ -38,9 +38,7 @@ def noise_run(task):
     block_re = acquisition.z_re[:count].reshape(-1, model.BLOCK_SAMPLES).sum(axis=1)
     block_im = acquisition.z_im[:count].reshape(-1, model.BLOCK_SAMPLES).sum(axis=1)
     energy = acquisition.energy[:count].reshape(-1, model.BLOCK_SAMPLES).sum(axis=1)
-    magnitude = model.approximate_magnitude(block_re, block_im)
-    coherent = ((16 * magnitude >= threshold * energy) & (energy > 0)
-                & (threshold * energy >= threshold * model.ACQ_FLOOR))
+    coherent = model.block_coherent(block_re, block_im, energy, threshold)
     declarations = 0
     position = 0
     while True:

@@ -250,6 +250,16 @@ def approximate_magnitude(real, imag):
     return np.maximum(a, b) + (np.minimum(a, b) >> 1)
 
 
+def block_coherent(block_re, block_im, block_energy, threshold):
+    """the block test: 16 |Zb| >= T Eb, T Eb >= 256 T, Eb > 0 and -Zb in the sector of a preamble"""
+    magnitude = approximate_magnitude(block_re, block_im)
+    # -Zb within 63.4 degrees of the positive real axis (|im| <= 2 (-re)): the turn of a preamble
+    # within 361 kHz of the carrier; a steady tone squares to a steady turn that passes the rest
+    in_sector = (block_re < 0) & (np.abs(block_im) <= 2 * -block_re)
+    return ((16 * magnitude >= threshold * block_energy) & (block_energy > 0)
+            & (threshold * block_energy >= threshold * ACQ_FLOOR) & in_sector)
+
+
 def squared_terms(i, q):
     """per-sample squared signal y = x'^2 and power p, both >>> 8, for 16-bit I/Q arrays, x' = x >> 2"""
     ri = np.asarray(i, dtype=np.int64) >> ACQ_SHIFT
@@ -334,9 +344,7 @@ class Acquisition:
         block_re = z_re.reshape(-1, BLOCK_SAMPLES).sum(axis=1)
         block_im = z_im.reshape(-1, BLOCK_SAMPLES).sum(axis=1)
         block_energy = energy.reshape(-1, BLOCK_SAMPLES).sum(axis=1)
-        magnitude = approximate_magnitude(block_re, block_im)
-        coherent = ((16 * magnitude >= self.threshold * block_energy) & (block_energy > 0)
-                    & (self.threshold * block_energy >= self.threshold * ACQ_FLOOR))
+        coherent = block_coherent(block_re, block_im, block_energy, self.threshold)
         run = 0
         for block, flag in enumerate(coherent):
             run = run + 1 if flag else 0

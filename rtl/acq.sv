@@ -130,8 +130,9 @@ module acq (
   logic [3:0] previous_live;
   logic signed [32:0] energy_product;
 
-  // z = y conj(y_previous) = k1 + k3 + j (k1 + k2): k1 = c (a + b), k2 = -a (c + d), k3 = b (d - c)
-  logic signed [16:0] lag_minus;
+  // z = y conj(y_previous) = k1 + k3 + j (k1 - k2): k1 = c (a + b), k2 = a (c + d), k3 = b (d - c)
+  // k2 is subtracted because -(c + d) reaches +65,536, beyond 17 bits, when c = d = -32,768
+  logic signed [16:0] lag_pair;
   logic signed [16:0] lag_turn;
   logic signed [15:0] lag_re;
   logic [14:0] weighted_high;
@@ -147,7 +148,7 @@ module acq (
       power <= '0;
       lag_re_now <= '0;
       lag_im_now <= '0;
-      lag_minus <= '0;
+      lag_pair <= '0;
       lag_turn <= '0;
       lag_re <= '0;
       weighted_high <= '0;
@@ -182,7 +183,7 @@ module acq (
         end else begin
           lag_re_now <= 16'(square_difference >>> 8);
         end
-        lag_minus <= -(17'(previous_re[element[3]]) + 17'(previous_im[element[3]]));
+        lag_pair <= 17'(previous_re[element[3]]) + 17'(previous_im[element[3]]);
         lag_turn <= 17'(previous_im[element[3]]) - 17'(previous_re[element[3]]);
         lag_re <= previous_re[element[3]];
         weighted_high <= previous_weighted[element[3]][22:8];
@@ -224,7 +225,7 @@ module acq (
       lag_a = lag_sum;
       lag_b = lag_re;
     end else begin
-      lag_a = lag_minus;
+      lag_a = lag_pair;
       lag_b = lag_re_now;
     end
   end
@@ -256,21 +257,21 @@ module acq (
     .product(energy_product)
   );
 
-  // block sums
-  logic signed [37:0] sum_re;
-  logic signed [37:0] sum_im;
+  // block sums: 64 products of up to 2^31 each (y = (-32768, -32768) twice) need 39 bits
+  logic signed [38:0] sum_re;
+  logic signed [38:0] sum_im;
   logic [45:0] sum_energy;
   logic sum_live;
-  logic signed [37:0] next_re;
-  logic signed [37:0] next_im;
+  logic signed [38:0] next_re;
+  logic signed [38:0] next_im;
   logic block_ready;
-  logic signed [37:0] block_re;
-  logic signed [37:0] block_im;
+  logic signed [38:0] block_re;
+  logic signed [38:0] block_im;
   logic [45:0] block_energy;
   logic block_live;
 
-  assign next_re = sum_re + 38'(lag_product);
-  assign next_im = sum_im + 38'(lag_product);
+  assign next_re = sum_re + 39'(lag_product);
+  assign next_im = sum_im + 39'(lag_product);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -295,7 +296,7 @@ module acq (
         sum_energy <= sum_energy + (stage[6] ? {6'd0, energy_product[31:0], 8'd0} : {14'd0, energy_product[31:0]});
       end
       if (stage[6]) begin
-        sum_im <= next_im;
+        sum_im <= sum_im - 39'(lag_product);
       end
       if (stage[7]) begin
         sum_re <= next_re;
@@ -319,14 +320,17 @@ module acq (
     end
   end
 
-  // coherence: 16 |Zb| >= T Eb and T Eb >= 256 T with |Zb| ~ max + min / 2, then K blocks in a row
+  // coherence: 16 |Zb| >= T Eb and T Eb >= 256 T with |Zb| ~ max + min / 2, and -Zb within
+  // 63.4 degrees of the positive real axis (|im| <= 2 (-re)), then K blocks in a row
   // below Eb = 256, four rounding steps of q per lag product, Zb and Eb are mostly rounding
+  // a steady tone squares to a steady turn and passes the first test at any T; the sector keeps
+  // those whose turn is not that of a preamble within 361 kHz of the carrier
   // max + min / 2 is the larger of re + im / 2 and im + re / 2
-  logic [37:0] size_re;
-  logic [37:0] size_im;
+  logic [38:0] size_re;
+  logic [38:0] size_im;
   logic size_ready;
-  logic [38:0] estimate_re;
-  logic [38:0] estimate_im;
+  logic [39:0] estimate_re;
+  logic [39:0] estimate_im;
   logic signed [41:0] total_re;
   logic signed [41:0] total_im;
   logic [3:0] run;
@@ -337,10 +341,11 @@ module acq (
 
   assign blocks = cfg_det_blocks == 4'd0 ? 4'd1 : cfg_det_blocks;
   assign block_first = end_index - 10'd15;
-  assign estimate_re = 39'(size_re) + 39'(size_im >> 1);
-  assign estimate_im = 39'(size_im) + 39'(size_re >> 1);
+  assign estimate_re = 40'(size_re) + 40'(size_im >> 1);
+  assign estimate_im = 40'(size_im) + 40'(size_re >> 1);
   assign coherent = block_live && block_energy >= {30'd0, cfg_det_threshold, 8'd0}
-    && ({3'd0, estimate_re, 4'd0} >= block_energy || {3'd0, estimate_im, 4'd0} >= block_energy);
+    && ({2'd0, estimate_re, 4'd0} >= block_energy || {2'd0, estimate_im, 4'd0} >= block_energy)
+    && block_re[38] && {1'b0, size_im} <= {size_re, 1'b0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -365,8 +370,8 @@ module acq (
       declare <= 1'b0;
       size_ready <= block_ready;
       if (block_ready) begin
-        size_re <= block_re[37] ? 38'(-block_re) : 38'(block_re);
-        size_im <= block_im[37] ? 38'(-block_im) : 38'(block_im);
+        size_re <= block_re[38] ? 39'(-block_re) : 39'(block_re);
+        size_im <= block_im[38] ? 39'(-block_im) : 39'(block_im);
       end
       if (size_ready && searching) begin
         if (coherent) begin
