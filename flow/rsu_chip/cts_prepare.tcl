@@ -78,7 +78,10 @@ estimate_parasitics -placement
 # group is reached from the group's first register by a wire clear of the
 # macros. The gate moves to its largest group when a macro stands between
 # them, and a copy of it, with the same clock, enable and test inputs, takes
-# each other group.
+# each other group. A gate more than 150 um from its largest group's centre
+# moves there too: u_demod.phase_bank's gate sat 250 to 430 um below its
+# registers on rsu_chip route 16's placement, and its branch set the tree's
+# first-pass target.
 proc centre {iterms} {
   return [list [mean [lmap iterm $iterms {lindex [iterm_center $iterm] 0}]] \
     [mean [lmap iterm $iterms {lindex [iterm_center $iterm] 1}]]]
@@ -104,6 +107,7 @@ proc side_groups {registers} {
 }
 
 set copies 0
+set moved 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [string match u_clk_rst.* [$inst getName]]} {
     continue
@@ -118,8 +122,11 @@ foreach inst [$block getInsts] {
   }
   set groups [side_groups $registers]
   set main [centre [lindex $groups 0]]
-  if {![reached_straight [inst_center $inst] $main]} {
+  lassign [inst_center $inst] gate_x gate_y
+  set distance [expr {abs($gate_x - [lindex $main 0]) + abs($gate_y - [lindex $main 1])}]
+  if {![reached_straight [inst_center $inst] $main] || $distance > 150.0} {
     $inst setLocation [expr {round([lindex $main 0] * $dbu)}] [expr {round([lindex $main 1] * $dbu)}]
+    incr moved
   }
   foreach group [lrange $groups 1 end] {
     set copy [new_buffer [[$inst getMaster] getName] [$inst getName]_copy_$copies {*}[centre $group]]
@@ -140,7 +147,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 detailed_placement
-utl::info FLW 992 "$copies fine gate copies for registers on other sides of a macro."
+utl::info FLW 992 "$copies fine gate copies for registers on other sides of a macro, $moved gates moved to their registers."
 
 # fine gates off the trees
 # Among their registers, the fine gates were sinks at the leaves of their

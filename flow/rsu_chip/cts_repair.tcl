@@ -596,10 +596,11 @@ global_connect
 # A front end's pin stands for its registers, at its arrival plus the least
 # and the most latency of its timing view. The scan lockup latches count as
 # registers, since they were left out and arrived up to 1.4 ns early.
-# A front end's range is taken 0.1 ns early, so that its latest register
-# lands 0.1 ns above the target. Its earliest pin, the snapshot memory, sits
+# A front end's range is taken 0.05 ns early, so that its latest register
+# lands 0.05 ns above the target. Its earliest pin, the snapshot memory, sits
 # about 0.37 ns ahead of that register, and aimed at the target it was the
-# chip's earliest sink, 0.41 ns below the target (rsu_chip trial t22).
+# chip's earliest sink, 0.41 ns below the target (rsu_chip trial t22). With
+# 0.1 ns, u_fe1's register was the chip's latest sink on rsu_chip route 16.
 proc shift_leaves {} {
   set_case_analysis 1 $::test_selects
   set leaves [dict create]
@@ -615,7 +616,7 @@ proc shift_leaves {} {
     }
     if {[$master isBlock]} {
       lassign [block_latency_range [$master getName] [[$iterm getMTerm] getName] slow] low high
-      dict set leaves $iterm [list [expr {$arrival + $low - 0.1}] [expr {$arrival + $high - 0.1}]]
+      dict set leaves $iterm [list [expr {$arrival + $low - 0.05}] [expr {$arrival + $high - 0.05}]]
     } else {
       dict set leaves $iterm [list $arrival $arrival]
     }
@@ -811,6 +812,52 @@ foreach {pass step rounding} {1 0.15 0.0 2 0.15 0.35} {
   utl::info FLW 952 [format "Pass %d: target %.3f ns in shift, earliest sink %.3f ns, %d delay buffers in all." \
     $pass $::target $earliest $::delay_buffers]
 }
+
+# delay buffers taken back
+# A chain whose branch still ends more than half a step above the target
+# loses its first buffer, one chain at a time from the top, as long as the
+# branch's earliest sink stays above the chip's earliest. On rsu_chip route
+# 16's placement such a branch held the table's read registers above all
+# other sinks.
+set taken 0
+while {$taken < 20} {
+  set ::leaves [shift_leaves]
+  set ::ranges [dict create]
+  set_case_analysis 1 $::test_selects
+  set earliest [tcl::mathfunc::min {*}[lmap range [dict values $::leaves] {lindex $range 0}]]
+  set chosen {}
+  for {set index 1} {$index <= $::delay_index && ![llength $chosen]} {incr index} {
+    set chain {}
+    for {set position 0} {[set inst [$block findInst clock_delay_${index}_$position]] ne "NULL"} {incr position} {
+      lappend chain $inst
+    }
+    if {[llength $chain] < 2} {
+      continue
+    }
+    set range [net_range [output_net [lindex $chain end]]]
+    if {[llength $range] && [lindex $range 1] > $::target + $::step / 2
+        && [lindex $range 0] - $::step >= $earliest} {
+      set chosen $chain
+    }
+  }
+  set_case_analysis 0 $::test_selects
+  if {![llength $chosen]} {
+    break
+  }
+  set first [lindex $chosen 0]
+  set feed [[buffer_input $first] getNet]
+  set inner [output_net $first]
+  set next_input [buffer_input [lindex $chosen 1]]
+  $next_input disconnect
+  $next_input connect $feed
+  utl::info FLW 968 "Took back [$first getName] above [[lindex $chosen end] getName]."
+  odb::dbInst_destroy $first
+  odb::dbNet_destroy $inner
+  incr ::delay_buffers -1
+  incr taken
+  estimate_parasitics -placement
+}
+utl::info FLW 969 "$taken delay buffers taken back, $::delay_buffers in all."
 set_case_analysis 1 $::test_selects
 report_clock_arrivals slow "one insertion target, shift"
 set_case_analysis 0 $::test_selects
