@@ -44,6 +44,8 @@ proc report_corners {label spef} {
     }
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end
+  report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
 }
 
 # the pins of a net, and where their cells stand
@@ -90,6 +92,9 @@ foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $::env(CHIP_SPEF)]_$corner.spef
 }
 
+source $::env(CHIP_FLOW)/clock_arrivals.tcl
+source $::env(CHIP_FLOW)/clock_hang.tcl
+
 if {$::env(CHIP_ECO_MODE) eq "func"} {
   # useful skew at tight capture registers
   # A register whose setup slack is under the margin gets its clock pin behind
@@ -97,7 +102,17 @@ if {$::env(CHIP_ECO_MODE) eq "func"} {
   # keep 0.2 ns beyond the delay added. Scan inputs are left to hold repair.
   # On route 7 the worst capture register was clocked 0.5 ns before its launch
   # register in the next region and had 4.4 ns to spare on its own paths.
+  # The buffers must not make a register its domain's latest sink, since the
+  # tree's insertion and skew are held to the specification's limits, so
+  # the delay added stays 0.05 ns under the latest sink's arrival.
   set skew_step 0.15
+  set latest_sinks [dict create]
+  foreach sink [clock_sinks slow] {
+    lassign $sink name kind domain arrival
+    if {![dict exists $latest_sinks $domain] || $arrival > [dict get $latest_sinks $domain]} {
+      dict set latest_sinks $domain $arrival
+    }
+  }
   set ends {}
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100 \
                   -endpoint_path_count 1 -slack_max 0.1] {
@@ -111,6 +126,25 @@ if {$::env(CHIP_ECO_MODE) eq "func"} {
       continue
     }
     set count [expr {$slack < -0.05 ? 2 : 1}]
+    set clock_pin [get_pins [string map {[ \\[ ] \\]} [get_full_name $cell]]/CLK]
+    set arrival [pin_arrival [get_full_name $clock_pin]]
+    if {$arrival eq {}} {
+      continue
+    }
+    set room {}
+    foreach clock [get_property $clock_pin clocks] {
+      set limit [expr {[dict get $latest_sinks [get_name $clock]] - 0.05 - $arrival}]
+      set room [expr {$room eq {} ? $limit : min($room, $limit)}]
+    }
+    if {$room eq {}} {
+      continue
+    }
+    set count [expr {min($count, int(floor($room / $skew_step)))}]
+    if {$count < 1} {
+      puts [format "eco: %s left on its clock, setup slack %.3f ns, %.3f ns under its domain's latest sink" \
+        [get_full_name $cell] $slack [expr {$room + 0.05}]]
+      continue
+    }
     set spare [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_max]
     foreach input [get_pins -of_objects $cell -filter "direction == input"] {
       set hold [get_property $input slack_min]
@@ -257,8 +291,6 @@ repair_timing -hold -hold_margin 0.05 -setup_margin 0.5
 # route 13 such a net reached u_fe1's adc_data[2] on Metal3, and the strict
 # deck found the hold cell behind that pin at a ratio of 1560.6. Every
 # front-end input net without a diode gets one in front of its pin.
-source $::env(CHIP_FLOW)/clock_arrivals.tcl
-source $::env(CHIP_FLOW)/clock_hang.tcl
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set fe_diodes 0
 foreach inst [$block getInsts] {
