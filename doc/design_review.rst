@@ -115,7 +115,8 @@ argument, front-end bench runs likewise, and placement runs by the title of thei
        alternating chips down to 0.55, near the detection threshold of 0.5.
      - Squared-sample estimator at lag 1. Both tones square to 180 degrees a sample for any bit
        pattern, range plus and minus 1.024 MHz.
-     - ``model/check_model.py``, chip ``offsets`` (plus and minus 232 and 600 kHz)
+     - ``model/check_model.py`` (plus and minus 232 and 600 kHz), chip ``offsets`` (plus and minus 232
+       and 320 kHz)
    * - S2
      - serious
      - The datapath clock stopped at the window's end while preamble samples were still in the front

@@ -635,10 +635,11 @@ records. In short, for rsu_chip route 12 with rsu_fe route 6 (release 1.1):
 
 Open at the current commit, beyond release 1.1's list:
 
-- Acquisition on noise. With ``DET.threshold`` = 6, independent noise above the energy floor passes
-  the block test in about 24% of blocks and the model declares it up to once in 125 ms, and at 9 dB a run of noise blocks can lead into a preamble (21 of 6,000
-  bursts lost at 16 LSB of noise). Noise that is the same on all four buses passes in about 40% of
-  blocks at the default threshold above 12 LSB (specification, acq).
+- Acquisition on tones. A steady tone within about 361 kHz of either FSK tone, in band or folded
+  into it by the front end, passes the block test whenever its output lies above the energy floor,
+  and it is declared like a preamble (specification, acq). In the model a full-scale tone at the
+  IF + 2.8 MHz, folded to 272 kHz from the lower FSK tone, is declared, and so are tones of 60 LSB and
+  more at the IF plus or minus 1.0 MHz.
 - The ``noise_floor`` test covers one noise level (16 LSB), one SNR (14 dB), ``DET`` = 0x808, the
   default coefficients and the bench's one alignment. It polls ``STATUS`` outside the bursts only.
   Whether the ``acq`` before its repair declares noise within the test's 6 ms of noise depends on the

@@ -152,8 +152,9 @@ registered product, so a product is ready two cycles after its operands.
 
 At 12 taps the front end passes up to about 1.5 MHz with less selectivity than at 16, so the model
 needs 12 dB per element within the 232 kHz offset of the uplink assumptions, against 9 dB at 16
-taps. Even there not every burst is decoded (test cases' description, section Tolerances), and
-bursts below 12 dB or beyond 232 kHz are decoded as a rule but not guaranteed.
+taps. Even there not every burst is decoded (test cases' description, section Tolerances). Bursts
+below 12 dB or between 232 and 361 kHz are decoded as a rule but not guaranteed, and bursts beyond
+361 kHz are not acquired.
 
 Clocks and modes
 ----------------
@@ -422,7 +423,8 @@ lag products z and q:
 An FSK tone at plus or minus 1.024 MHz turns by plus or minus 90 degrees a sample, so its square
 turns by 180 degrees a sample for both tones. With a carrier offset w (radians a sample) every z
 points at -e^(j2w) whatever the bit pattern, and the sum Z of z over elements and samples gives
-w = arg(-Z) / 2. The unambiguous range is plus or minus 1.024 MHz.
+w = arg(-Z) / 2. The estimator's range is plus or minus 1.024 MHz, and the block test below accepts
+offsets within 361 kHz.
 
 This holds for unfiltered samples. The front end smooths every chip transition, and the products
 that span a transition then pull the estimate toward zero by an amount that depends on the
@@ -445,26 +447,34 @@ The block is coherent when
 
 .. code-block:: text
 
-   16 |Zb| >= T Eb  and  T Eb >= 256 T  and  Eb > 0,
+   16 |Zb| >= T Eb  and  T Eb >= 256 T  and  Eb > 0  and  |Im Zb| <= -2 Re Zb  and  Re Zb < 0,
    with |Zb| taken as max(|re|, |im|) + (min(|re|, |im|) >> 1)
 
 where T is ``DET.threshold`` (default 8). The preamble is declared after K consecutive coherent blocks,
 K being ``DET.blocks`` (default 8, 128 samples or 16 bits). The lag register is cleared when the
-search starts, so z and q of the first sample are zero. Since y and p are at most 2^15 in magnitude,
-Zb fits 38 bits, T Eb 46 bits and Zacc, the sum of the K block values of Z, 42 bits.
+search starts, so z and q of the first sample are zero. Since the components of y are at least
+-2^15, a component of z reaches 2^31 (y and its predecessor both at (-32768, -32768)), so Zb needs
+39 bits, T Eb 46 bits and Zacc, the sum of the K block values of Z, 42 bits.
+
+The last two conditions put -Zb within 63.4 degrees of the positive real axis, which is the turn of
+a preamble within 361 kHz of the carrier. A steady tone squares to a steady turn, so all its lag
+products point one way and it meets the first condition at any T and any level. The sector turns
+away every tone whose square turns by more than 63.4 degrees from half a turn a sample. A tone at
+the IF + 2.6 MHz, folded to -1.5 MHz by the front end, points at about 97 degrees, and the model
+does not declare it at 200 LSB or at full scale over 8 LSB of noise. A tone within about 361 kHz of either FSK tone, in band or folded into it, still passes the
+block test whenever its output lies above the energy floor, and such a tone is declared like a
+preamble.
 
 The energy floor keeps the rounding of y and p out of the test. Where a block's Eb is below 256, an
 average q below 4 over its 64 products, most y and p are 0, 1 or 2, a single product already
-satisfies the first condition and independent noise is declared. With the floor, independent noise
-with a standard deviation of 2 to 100 LSB at the ADC passes the test at the default T in at most 7%
-of blocks in the model and is never declared in 125 ms at any of 15 levels. At a T of 6 the same
-noise passes in about 24% of blocks and is declared up to once in 125 ms. A burst at 5 dB over
-8 LSB of noise (an IF amplitude of 10 LSB at the ADC) is decoded nearly as often as over 16 or
-42 LSB (test cases' description, section Tolerances). A T of 0 removes the floor with the
-threshold. Noise that is the same on all four elements looks like a source on the boresight. Above
-a standard deviation of about 12 LSB it passes the test in about 40% of blocks at the default T and
-is declared 8 to 16 times in 125 ms, so the test cases keep such noise lower. ``model/noise_floor.py``
-measures these rates.
+satisfies the first condition and independent noise is declared. With the floor and the sector,
+independent noise with a standard deviation of 2 to 100 LSB at the ADC passes the test at the
+default T in at most 0.2% of blocks in the model, and in at most 1.2% at a T of 6. Noise that is the
+same on all four elements looks like a source on the boresight and passes in at most 6.6% and 11.5%
+of blocks. None of these is declared in 125 ms at any of 15 levels. A burst at 5 dB over 8 LSB of
+noise (an IF amplitude of 10 LSB at the ADC) is decoded nearly as often as over 16 or 42 LSB (test
+cases' description, section Tolerances). A T of 0 removes the floor with the threshold.
+``model/noise_floor.py`` measures these rates.
 
 At the declaration the vectoring CORDIC takes Zacc and gives theta = 2w, the angle of -Zacc, as a
 16-bit binary angle (65,536 is one turn). The frequency word is f = theta >> 1 (62.5 Hz an LSB,
@@ -838,6 +848,7 @@ preamble                            32 bits 1010..., first bit 1
 frame                               flag 0x7E, length, payload, CRC-16/X-25, no stuffing
 carrier tolerance                   plus and minus 40 ppm at 5.8 GHz, 232 kHz
 offset range of the estimator       plus and minus 1.024 MHz
+offsets accepted by acquisition     plus and minus 361 kHz
 ==================================  ===================================================
 
 With the default ``DET`` the reference model decodes nearly every burst from 12 dB SNR per element

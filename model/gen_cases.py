@@ -419,7 +419,7 @@ def scenario_edges(generator):
 
 def scenario_offsets(generator):
     bursts = []
-    for offset, snr in ((232e3, 14.0), (-232e3, 14.0), (600e3, 16.0), (-600e3, 16.0),
+    for offset, snr in ((232e3, 14.0), (-232e3, 14.0), (320e3, 16.0), (-320e3, 16.0),
                         (0.0, 9.0), (232e3, 9.0), (-232e3, 9.0)):
         identifier = int(generator.integers(1, 1 << 32))
         bursts.append(Burst(random_payload(generator, 8, identifier), offset,
