@@ -43,6 +43,7 @@ DEFAULT_BLOCKS = 8
 LEVEL_SHIFT = 18
 COMBINE_SHIFT = 17
 SINE_AMPLITUDE = 32767
+ROTATED_LIMIT = 32767
 RESTART_LATENCY = 4
 ELEMENTS = 4
 
@@ -304,7 +305,8 @@ def derotate(i, q, increment):
     q = np.asarray(q, dtype=np.int64)
     out_i = (i * c - q * s + FIR_ROUND) >> FIR_SHIFT
     out_q = (i * s + q * c + FIR_ROUND) >> FIR_SHIFT
-    return out_i, out_q
+    # a saturated input at 45 degrees has a magnitude of 46,341
+    return np.clip(out_i, -ROTATED_LIMIT, ROTATED_LIMIT), np.clip(out_q, -ROTATED_LIMIT, ROTATED_LIMIT)
 
 
 class Detection:
