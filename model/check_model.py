@@ -9,6 +9,7 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
+import gen_cases
 import gen_coef
 import rsu_model as model
 
@@ -262,6 +263,74 @@ def check_late_declaration():
     check(decoded == list(range(14, 27)), "frame decoded when the search starts late in the preamble")
 
 
+# steady tone at the IF + 2.6 MHz
+
+def tone_elements(adc, taps, first_adc):
+    half = gen_coef.compensation(taps)
+    invalid = 5 + taps
+    elements = []
+    for samples in adc:
+        i, q = model.fe_run(samples[first_adc:], half, 0)
+        elements.append((i[invalid:], q[invalid:]))
+    return elements
+
+
+def block_shares(acquisition, threshold, samples):
+    """share of the blocks in the first samples that pass the test, and that pass it without the
+    condition on the direction of -Zb"""
+    count = min(acquisition.count, samples) // model.BLOCK_SAMPLES * model.BLOCK_SAMPLES
+    block_re = acquisition.z_re[:count].reshape(-1, model.BLOCK_SAMPLES).sum(axis=1)
+    block_im = acquisition.z_im[:count].reshape(-1, model.BLOCK_SAMPLES).sum(axis=1)
+    energy = acquisition.energy[:count].reshape(-1, model.BLOCK_SAMPLES).sum(axis=1)
+    coherent = model.block_coherent(block_re, block_im, energy, threshold)
+    magnitude = model.approximate_magnitude(block_re, block_im)
+    strong = (16 * magnitude >= threshold * energy) & (energy > 0) & (energy >= model.ACQ_FLOOR)
+    return float(coherent.mean()), float(strong.mean())
+
+
+def check_interferer():
+    """the chip case of the tone with eight bursts, at 24 taps, from eight decimation phases"""
+    scenario = next(s for s in gen_cases.SCENARIOS if s.name == "interferer")
+    bursts, threshold, adc = gen_cases.scenario_input(scenario)
+    taps = 24
+    invalid = 5 + taps
+    alone = bursts[0].start // model.DECIMATION - invalid
+    decoded = []
+    for phase in range(model.DECIMATION):
+        elements = tone_elements(adc, taps, phase)
+        acquisition = model.Acquisition(elements, threshold=threshold)
+        frames = model.receive(elements, acquisition, 2 * phase)
+        starts = [phase + model.DECIMATION * (frame.first + invalid) for frame in frames]
+        good = len(frames) == len(bursts) and all(
+            frame.status == model.STATUS_GOOD and frame.payload == burst.payload and start >= burst.start - 512
+            for frame, burst, start in zip(frames, bursts, starts))
+        decoded.append(good)
+        if phase == 0:
+            shares = block_shares(acquisition, threshold, alone)
+            print(f"interferer at {taps} taps, tone alone: blocks coherent {100 * shares[0]:.1f}%, passing without "
+                  f"the direction condition {100 * shares[1]:.1f}%")
+    check(all(decoded), f"interferer case at {taps} taps: no frame on the tone alone and all {len(bursts)} bursts "
+                        f"decoded, from {sum(decoded)} of {len(decoded)} decimation phases")
+
+
+def check_full_scale_tone():
+    milliseconds = 2.0
+    length = int(milliseconds * 1e-3 * model.ADC_RATE)
+    adc = gen_cases.synthesize([], length, 31, 8.0, tone=(gen_cases.INTERFERER[0], 511.0))
+    for taps in (12, 24):
+        declared = 0
+        for phase in range(model.DECIMATION):
+            elements = tone_elements(adc, taps, phase)
+            acquisition = model.Acquisition(elements)
+            declared += acquisition.search(2 * phase) is not None
+            if phase == 0:
+                shares = block_shares(acquisition, model.DEFAULT_THRESHOLD, acquisition.count)
+        print(f"full-scale tone at {taps} taps: blocks coherent {100 * shares[0]:.1f}%, passing without the "
+              f"direction condition {100 * shares[1]:.1f}%")
+        check(declared == 0, f"full-scale tone at the IF + 2.6 MHz not declared in {milliseconds:g} ms at {taps} taps "
+                             f"({declared} of {model.DECIMATION} decimation phases declare it)")
+
+
 def main():
     check_front_end()
     check_widths()
@@ -269,6 +338,8 @@ def main():
     check_detection()
     check_frame()
     check_late_declaration()
+    check_interferer()
+    check_full_scale_tone()
     if failures:
         print(f"{len(failures)} checks failed")
         sys.exit(1)

@@ -122,6 +122,12 @@ LEAD_IN = 4096
 # energy floor
 FLOOR_LEAD_IN = 196608
 MIN_GAP = 256
+
+# a steady tone at the IF + 2.6 MHz, the same on every element, alone for 1.5 ms before the bursts
+INTERFERER = (2.6e6, 200.0)
+INTERFERER_NOISE_SIGMA = 8.0
+INTERFERER_LEAD_IN = 49152
+
 ALIGNMENTS = 64
 FREQUENCY_LIMIT = 1280
 ANGLE_LIMIT = 512
@@ -152,12 +158,13 @@ SAMPLE_SHOWN_EDGES = ((28, 29), (57, 58), (86, 87))
 
 
 class Burst:
-    def __init__(self, payload, offset, angles, snr, crc_good=True, optional=False):
+    def __init__(self, payload, offset, angles, snr, crc_good=True, optional=False, amplitudes=None):
         self.payload = [int(v) for v in payload]
         self.optional = optional
         self.offset = offset
         self.angles = list(angles)
         self.snr = snr
+        self.amplitudes = amplitudes
         self.crc_good = crc_good
         self.start = None
         self.stop = None
@@ -181,26 +188,36 @@ def place(bursts, gaps, lead_in=LEAD_IN, tail=LEAD_IN):
     return bursts[-1].stop + 1 + tail
 
 
-def synthesize(bursts, length, seed, sigma, same=False, gain_spread=GAIN_SPREAD_DB):
+def synthesize(bursts, length, seed, sigma, same=False, gain_spread=GAIN_SPREAD_DB, tone=None):
     generator = np.random.default_rng(seed)
     t = np.arange(length)
     noise = [generator.normal(0.0, sigma, length) for _ in range(model.ELEMENTS)]
     if same:
         noise = [noise[0]] * model.ELEMENTS
     signals = [n.copy() for n in noise]
+
+    # interferer, one phase on every element
+    if tone is not None:
+        offset, amplitude = tone
+        start = generator.uniform(0, 2 * np.pi)
+        interferer = amplitude * np.cos(2 * np.pi * (model.ADC_RATE / 4 + offset) * t / model.ADC_RATE + start)
+        signals = [s + interferer for s in signals]
+
     for burst in bursts:
         phase = model.fsk_phase(burst.chips(), burst.offset)
         span = slice(burst.start, burst.stop + 1)
-        amplitude = sigma * np.sqrt(10 ** (burst.snr / 10) / 2)
         common = generator.uniform(0, 2 * np.pi)
-        if same or gain_spread == 0:
-            gains = np.ones(model.ELEMENTS)
+        if burst.amplitudes is not None:
+            levels = np.asarray(burst.amplitudes, dtype=float)
         else:
-            gains = 10 ** (generator.uniform(-gain_spread, gain_spread, model.ELEMENTS) / 20)
+            amplitude = sigma * np.sqrt(10 ** (burst.snr / 10) / 2)
+            if same or gain_spread == 0:
+                levels = amplitude * np.ones(model.ELEMENTS)
+            else:
+                levels = amplitude * 10 ** (generator.uniform(-gain_spread, gain_spread, model.ELEMENTS) / 20)
         for element in range(model.ELEMENTS):
             relative = 0.0 if element == 0 else burst.angles[element - 1]
-            signals[element][span] += gains[element] * amplitude * np.cos(
-                np.pi / 2 * t[span] + phase + common + relative)
+            signals[element][span] += levels[element] * np.cos(np.pi / 2 * t[span] + phase + common + relative)
     return [model.quantize_adc(s) for s in signals]
 
 
@@ -467,6 +484,20 @@ def scenario_replay(generator):
     return bursts, [2048] * len(bursts), model.DEFAULT_THRESHOLD
 
 
+def scenario_interferer(generator):
+    bursts = []
+    gaps = []
+    for number in range(8):
+        identifier = int(generator.integers(1, 1 << 32))
+        length = int(generator.integers(4, 17))
+        angles = generator.uniform(0, 2 * np.pi, 3)
+        amplitudes = generator.uniform(105.0, 400.0, model.ELEMENTS)
+        bursts.append(Burst(random_payload(generator, length, identifier), generator.uniform(-232e3, 232e3),
+                            angles, None, amplitudes=amplitudes))
+        gaps.append(int(generator.integers(600, 9001)))
+    return bursts, gaps, model.DEFAULT_THRESHOLD
+
+
 def scenario_floor(generator):
     bursts = []
     gaps = []
@@ -482,7 +513,7 @@ def scenario_floor(generator):
 
 class Scenario:
     def __init__(self, name, builder, seed, sigma=NOISE_SIGMA, same=False, lead_in=LEAD_IN,
-                 gain_spread=GAIN_SPREAD_DB):
+                 gain_spread=GAIN_SPREAD_DB, tone=None):
         self.name = name
         self.builder = builder
         self.seed = seed
@@ -490,6 +521,7 @@ class Scenario:
         self.same = same
         self.lead_in = lead_in
         self.gain_spread = gain_spread
+        self.tone = tone
 
 
 OFFSETS_THRESHOLD = 6
@@ -501,17 +533,27 @@ SCENARIOS = (
     Scenario("collide", scenario_collide, 105),
     Scenario("replay", scenario_replay, 106),
     Scenario("floor", scenario_floor, 107, sigma=FLOOR_NOISE_SIGMA, lead_in=FLOOR_LEAD_IN, gain_spread=0.0),
+    Scenario("interferer", scenario_interferer, 108, sigma=INTERFERER_NOISE_SIGMA, lead_in=INTERFERER_LEAD_IN,
+             tone=INTERFERER),
 )
+
+
+def scenario_input(scenario):
+    """bursts, threshold and ADC samples of one scenario"""
+    generator = np.random.default_rng(scenario.seed)
+    bursts, gaps, threshold = scenario.builder(generator)
+    length = place(bursts, gaps, lead_in=scenario.lead_in)
+    adc = synthesize(bursts, length, scenario.seed, scenario.sigma, scenario.same, scenario.gain_spread,
+                     scenario.tone)
+    return bursts, threshold, adc
 
 
 def chip_cases(folder, taps):
     worst = {"frequency": 0, "angle": 0, "level": 0.0, "frequency_error": 0, "angle_error": 0}
     for scenario in SCENARIOS:
         name = scenario.name
-        generator = np.random.default_rng(scenario.seed)
-        bursts, gaps, threshold = scenario.builder(generator)
-        length = place(bursts, gaps, lead_in=scenario.lead_in)
-        adc = synthesize(bursts, length, scenario.seed, scenario.sigma, scenario.same, scenario.gain_spread)
+        bursts, threshold, adc = scenario_input(scenario)
+        length = adc[0].size
         spreads = analyze(name, adc, bursts, taps, threshold)
         bench_values(name, adc, bursts, taps, threshold)
         words = (adc[3] & 0x3FF) << 30 | (adc[2] & 0x3FF) << 20 | (adc[1] & 0x3FF) << 10 | (adc[0] & 0x3FF)
