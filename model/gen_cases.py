@@ -128,6 +128,15 @@ INTERFERER = (2.6e6, 200.0)
 INTERFERER_NOISE_SIGMA = 8.0
 INTERFERER_LEAD_IN = 49152
 
+# The bench commits the loaded set at least 30 us (983 ADC cycles) before the burst. That set
+# spreads a chip over ten outputs, and the model decodes the burst only when its first sample
+# enters the decimator at count 1 or 2, which the lead-in gives at the bench's alignment.
+SATURATE_NOISE_SIGMA = 8.0
+SATURATE_LEAD_IN = 2052
+SATURATE_COUNTS = (1, 2)
+COMMIT_LEAD = 983
+CORNER = -32768
+
 ALIGNMENTS = 64
 FREQUENCY_LIMIT = 1280
 ANGLE_LIMIT = 512
@@ -229,16 +238,23 @@ def circular_middle(values, bits=16):
     return model.wrap(middle, bits), (high - low + 1) // 2
 
 
-def analyze(name, adc, bursts, taps, threshold=model.DEFAULT_THRESHOLD):
+def alignments(bursts, counts=None):
+    """(first ADC sample, search start, restart latency) of each model run. With counts, the runs
+    are those that put the first sample of the first burst at one of those decimation counts."""
+    if counts is None:
+        return [(alignment % model.DECIMATION, alignment // 4, alignment % 16) for alignment in range(ALIGNMENTS)]
+    return [((bursts[0].start - count) % model.DECIMATION, start, start)
+            for count in counts for start in range(model.BLOCK_SAMPLES)]
+
+
+def analyze(name, adc, bursts, taps, threshold=model.DEFAULT_THRESHOLD, half=None, counts=None):
     """run the core model for every alignment of decimation phase and detection blocks; every
     burst must give exactly one frame with the right payload and CRC status in every run"""
-    half = gen_coef.compensation(taps)
+    half = gen_coef.compensation(taps) if half is None else half
     invalid = 5 + taps
     found = [[] for _ in bursts]
-    for alignment in range(ALIGNMENTS):
-        first_adc = alignment % model.DECIMATION
-        search_start = alignment // 4
-        latency = alignment % 16
+    for first_adc, search_start, latency in alignments(bursts, counts):
+        alignment = f"{first_adc}/{search_start}"
         elements = []
         for samples in adc:
             i, q = model.fe_run(samples[first_adc:], half, 0)
@@ -343,9 +359,9 @@ def restart_samples(frame, probes):
     return sum(1 for earliest, latest in SAMPLE_SHOWN_EDGES if latest <= last)
 
 
-def bench_values(name, adc, bursts, taps, threshold):
+def bench_values(name, adc, bursts, taps, threshold, half=None):
     """frequency, angles and level of every burst at the bench's own alignment, after a table clear"""
-    half = gen_coef.compensation(taps)
+    half = gen_coef.compensation(taps) if half is None else half
     invalid = 5 + taps
     elements = []
     for samples in adc:
@@ -498,6 +514,16 @@ def scenario_interferer(generator):
     return bursts, gaps, model.DEFAULT_THRESHOLD
 
 
+def scenario_saturate(generator):
+    identifier = int(generator.integers(1, 1 << 32))
+    length = int(generator.integers(4, 13))
+    angles = generator.uniform(0, 2 * np.pi, 3)
+    amplitudes = generator.uniform(540.0, 580.0, model.ELEMENTS)
+    burst = Burst(random_payload(generator, length, identifier), generator.uniform(-40e3, 40e3), angles, None,
+                  amplitudes=amplitudes)
+    return [burst], [MIN_GAP], model.DEFAULT_THRESHOLD
+
+
 def scenario_floor(generator):
     bursts = []
     gaps = []
@@ -511,9 +537,61 @@ def scenario_floor(generator):
     return bursts, gaps, model.DEFAULT_THRESHOLD
 
 
+def bench_loaded(adc, taps, half, switch):
+    """front-end outputs at the bench's alignment, the default set up to output `switch` and
+    `half` from there on"""
+    default = gen_coef.compensation(taps)
+    invalid = 5 + taps
+    elements = []
+    for samples in adc:
+        i, q = model.fe_mix(samples[BENCH_FIRST_ADC:], BENCH_PHASE % 4)
+        rails = [model.fe_fir(model.fe_cic(rail, BENCH_PHASE), default, bank_switch=(switch, half)) for rail in (i, q)]
+        elements.append((rails[0][invalid:], rails[1][invalid:]))
+    return elements
+
+
+def corner_check(name, adc, bursts, taps, half, threshold):
+    """The burst must give one frame whether the set was committed at the first output or at the
+    latest that the bench allows. In the blocks that declared it, every element must have lag
+    products whose previous y is (-32768, -32768), its components adding up to -65,536, and whose
+    own y has a nonzero real part."""
+    burst = bursts[0]
+    count = (burst.start - BENCH_FIRST_ADC + BENCH_PHASE) % model.DECIMATION
+    if count not in SATURATE_COUNTS:
+        raise SystemExit(f"{name}: the burst enters the decimator at count {count} at the bench's alignment")
+    latest = (burst.start - COMMIT_LEAD - BENCH_FIRST_ADC) // model.DECIMATION + 1
+    frames = []
+    for switch in (0, latest):
+        elements = bench_loaded(adc, taps, half, switch)
+        frame = next_frame(elements, model.Acquisition(elements, threshold=threshold), 0)
+        if frame is None or frame.status != model.STATUS_GOOD or frame.payload != burst.payload:
+            raise SystemExit(f"{name}: the burst is not decoded at the bench's alignment with the set "
+                             f"committed at output {switch}")
+        frames.append((frame.first, frame.frequency, list(frame.angles), frame.level))
+    if frames[0] != frames[1]:
+        raise SystemExit(f"{name}: the frame depends on the output at which the set is committed: {frames}")
+
+    first = frames[0][0]
+    span = slice(first, first + model.DEFAULT_BLOCKS * model.BLOCK_SAMPLES)
+    corners = []
+    for i, q in elements:
+        y_re, y_im, _ = model.squared_terms(i, q)
+        previous = (y_re[:-1] == CORNER) & (y_im[:-1] == CORNER)
+        products = np.zeros(y_re.size, dtype=bool)
+        products[1:] = previous & (y_re[1:] != 0)
+        corners.append(int(products[span].sum()))
+        limits = [int(rail[span].min()) == -32768 and int(rail[span].max()) == 32767 for rail in (i, q)]
+        if not all(limits):
+            raise SystemExit(f"{name}: a front-end output of the declaring blocks stays inside its limits")
+    if min(corners) == 0:
+        raise SystemExit(f"{name}: an element has no lag product from y at (-32768, -32768): {corners}")
+    print(f"chip {name}: lag products from y at (-32768, -32768) in the declaring blocks, per element: "
+          f"{corners}; frequency word {frames[0][1]}")
+
+
 class Scenario:
     def __init__(self, name, builder, seed, sigma=NOISE_SIGMA, same=False, lead_in=LEAD_IN,
-                 gain_spread=GAIN_SPREAD_DB, tone=None):
+                 gain_spread=GAIN_SPREAD_DB, tone=None, coefficients=None, counts=None, check=None):
         self.name = name
         self.builder = builder
         self.seed = seed
@@ -522,6 +600,9 @@ class Scenario:
         self.lead_in = lead_in
         self.gain_spread = gain_spread
         self.tone = tone
+        self.coefficients = coefficients
+        self.counts = counts
+        self.check = check
 
 
 OFFSETS_THRESHOLD = 6
@@ -535,6 +616,8 @@ SCENARIOS = (
     Scenario("floor", scenario_floor, 107, sigma=FLOOR_NOISE_SIGMA, lead_in=FLOOR_LEAD_IN, gain_spread=0.0),
     Scenario("interferer", scenario_interferer, 108, sigma=INTERFERER_NOISE_SIGMA, lead_in=INTERFERER_LEAD_IN,
              tone=INTERFERER),
+    Scenario("saturate", scenario_saturate, 109, sigma=SATURATE_NOISE_SIGMA, lead_in=SATURATE_LEAD_IN,
+             coefficients=gen_coef.band_pass, counts=SATURATE_COUNTS, check=corner_check),
 )
 
 
@@ -554,11 +637,16 @@ def chip_cases(folder, taps):
         name = scenario.name
         bursts, threshold, adc = scenario_input(scenario)
         length = adc[0].size
-        spreads = analyze(name, adc, bursts, taps, threshold)
-        bench_values(name, adc, bursts, taps, threshold)
+        half = None if scenario.coefficients is None else scenario.coefficients(taps)
+        spreads = analyze(name, adc, bursts, taps, threshold, half, scenario.counts)
+        bench_values(name, adc, bursts, taps, threshold, half)
+        if scenario.check is not None:
+            scenario.check(name, adc, bursts, taps, half, threshold)
         words = (adc[3] & 0x3FF) << 30 | (adc[2] & 0x3FF) << 20 | (adc[1] & 0x3FF) << 10 | (adc[0] & 0x3FF)
         write_hex(folder / f"chip_{name}_adc.hex", words, 10)
         write_hex(folder / f"chip_{name}_bursts.hex", burst_records(bursts), 8)
+        if half is not None:
+            write_hex(folder / f"chip_{name}_coef.hex", half, 4)
         print(f"chip {name}: {len(bursts)} bursts, {length} ADC samples, threshold {threshold}, "
               f"spread over alignments: frequency {spreads['frequency']} LSB, angle {spreads['angle']} LSB, "
               f"level {spreads['level']:.3f}; error against the synthesized values: frequency "

@@ -79,6 +79,12 @@ def alternative(taps):
     return quantize(half, 4.5)
 
 
+def band_pass(taps):
+    # full-scale taps at the FSK tones on the five innermost pairs, the rest 0
+    inner = [32767, 32767, -32768, -32768, 32767]
+    return [0] * (taps // 2 - len(inner)) + inner
+
+
 def response(half, frequency):
     return half_response_matrix(2 * len(half), np.asarray(frequency)) @ np.asarray(half) / 32768.0
 
