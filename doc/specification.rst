@@ -461,7 +461,7 @@ a preamble within 361 kHz of the carrier. A steady tone squares to a steady turn
 products point one way and it meets the first condition at any T and any level. The sector turns
 away every tone whose square turns by more than 63.4 degrees from half a turn a sample. A tone at
 the IF + 2.6 MHz, folded to -1.5 MHz by the front end, points at about 97 degrees, and the model
-does not declare it at 200 LSB or at full scale over 8 LSB of noise. A tone within about 361 kHz of either FSK tone, in band or folded into it, still passes the
+does not declare it at 200 LSB or at full scale over 8 LSB of noise, at 12 or 24 taps. A tone within about 361 kHz of either FSK tone, in band or folded into it, still passes the
 block test whenever its output lies above the energy floor, and such a tone is declared like a
 preamble.
 
