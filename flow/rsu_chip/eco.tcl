@@ -95,6 +95,106 @@ foreach corner {slow fast} {
 source $::env(CHIP_FLOW)/clock_arrivals.tcl
 source $::env(CHIP_FLOW)/clock_hang.tcl
 
+# front-end branches taken back
+# The front ends' timing views give their clock latency from an extraction at
+# nominal capacitance, which lies 0.07 to 0.09 ns below the flat figures at
+# the slow corner: on rsu_chip route 17's routed database u_fe1's latest
+# register came to 3.492 ns flat against 3.403 ns by its view, with the
+# insertion limit at 3.5 ns. In the first functional round a balancing
+# delay chain that drives front ends alone loses its first buffer when their
+# latest register, with 0.1 ns added for the views, lies within 0.05 ns of
+# the limit, and when their earliest sink, less the buffer's delay, stays
+# above the earliest sink of the rest of the domain.
+proc front_end_pins {net} {
+  set pins {}
+  if {$net eq "NULL"} {
+    return $pins
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins $load
+    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set below [front_end_pins [[$inst findITerm X] getNet]]
+      if {$below eq "mixed"} {
+        return mixed
+      }
+      lappend pins {*}$below
+    } else {
+      return mixed
+    }
+  }
+  return $pins
+}
+
+if {$round eq "func"} {
+  set view_allowance 0.1
+  set sinks [clock_sinks slow]
+  set taken 0
+  foreach head [$block getInsts] {
+    set head_name [$head getName]
+    if {![regexp {^clock_delay_\d+_\d+$} $head_name]} {
+      continue
+    }
+    set feed [[$head findITerm A] getNet]
+    set driver [$feed getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^clock_delay_} [[$driver getInst] getName]]} {
+      continue
+    }
+    set inner [[$head findITerm X] getNet]
+    set pins [front_end_pins $inner]
+    if {$pins eq "mixed" || ![llength $pins]} {
+      continue
+    }
+    set names [lmap iterm $pins {iterm_name $iterm}]
+    set domains {}
+    foreach name $names {
+      lappend domains {*}[lmap clock [get_property [get_pins $name] clocks] {get_name $clock}]
+    }
+    set high -1e9
+    set low 1e9
+    set rest_low 1e9
+    foreach sink $sinks {
+      lassign $sink name kind domain arrival
+      if {$kind eq "block"} {
+        set arrival [expr {$arrival + $view_allowance}]
+      }
+      if {$name in $names} {
+        set high [expr {max($high, $arrival)}]
+        set low [expr {min($low, $arrival)}]
+      } elseif {$domain in $domains} {
+        set rest_low [expr {min($rest_low, $arrival)}]
+      }
+    }
+    set delay [expr {[pin_arrival $head_name/X] - [pin_arrival $head_name/A]}]
+    set verdict kept
+    if {$high > 3.45 && $low - $delay >= $rest_low} {
+      foreach load [$inner getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $feed
+        }
+      }
+      odb::dbInst_destroy $head
+      odb::dbNet_destroy $inner
+      incr taken
+      set verdict "taken back"
+    }
+    puts [format "eco: %s (%.3f ns) ahead of %s, from %.3f to %.3f ns with the views' allowance, rest of the domain from %.3f ns: %s" \
+      $head_name $delay [join $names {, }] $low $high $rest_low $verdict]
+  }
+  puts "eco: $taken front-end delay buffers taken back"
+  if {$taken} {
+    report_clock_arrivals slow "front-end branches taken back, functional"
+  }
+}
+
 if {$::env(CHIP_ECO_MODE) eq "func"} {
   # useful skew at tight capture registers
   # A register whose setup slack is under the margin gets its clock pin behind
