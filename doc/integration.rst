@@ -645,8 +645,13 @@ Open at the current commit, beyond release 1.1's list:
   Whether the ``acq`` before its repair declares noise within the test's 6 ms of noise depends on the
   draw (once in the recorded run).
 - Mutants at the top, on the RTL of this commit: the default draw catches 25 of 30 (bar 85%). The
-  survivors are the link reset count, the queue's ``drop``, the ``ABORTED`` saturation and the
-  trellis metric's bit 0 described above, and bit 2 of a partial sum in ``acq``'s squarer, which
-  changes y or p by one LSB only where their rounding is crossed. No test observes ``acq``'s squares.
-- The chip bench's runs take 63 to 67 s in all, against the 40 s at which the sign-off notes that
+  survivors are the queue's ``drop``, the ``ABORTED`` saturation and the trellis metric's bit 0
+  described above, bit 2 of a partial sum in ``acq``'s squarer, which changes y or p by one LSB only
+  where their rounding is crossed, and ``acq``'s ``total_im`` without its reset, which no output can
+  show because the first coherent block of a run loads it. No test compares ``acq``'s squares.
+- The ``interferer`` test plays one tone (200 LSB at the IF + 2.6 MHz) at the bench's one
+  alignment. Blocks of the tone alone pass the whole block test about once in ten at 12 taps, and at
+  some alignments of the model two of them run into the first burst's preamble, which then trains on
+  them and reports a level up to a third lower.
+- The chip bench's runs take about 50 s in all, against the 40 s at which the sign-off notes that
   gatesim and mutants slow down.

@@ -1,0 +1,78 @@
+rsu_chip route 17
+=================
+
+Route 17 lays out the top after two more ``acq`` repairs. A block is coherent only when -Zb lies
+within 63.4 degrees of the positive real axis, so a steady tone is no longer declared as a
+preamble, and the lag product's k2 is subtracted and the block sums are 39 bits, so y at
+(-32768, -32768) no longer wraps them. The tree stage moves fine clock gates to their registers,
+aims the front ends 0.05 ns above the balancing target and can take delay buffers back, and the
+ECO's first functional round can take back a delay chain ahead of front ends whose latest
+register nears the insertion limit. The block is rsu_fe route 7, built again in an empty build
+folder at this commit (SIGNOFF PASS, setup +0.5298 ns and hold +0.041851 ns, as recorded). The
+run uses the repository's make targets::
+
+    make fe-fill fe-views FE_CPUS=0-3
+    make chip-gds CHIP_CPUS=4-11 CHIP_THREADS=8
+
+The top synthesizes to 38,914 cells (route 16: 38,685). Synthesis to detailed route took
+52 minutes.
+
+Tree stage
+----------
+
+The fine-gate move took 39 gates to their registers and copied one across a macro (FLW 992).
+The first balancing pass aimed at 3.163 ns in ``shift`` (route 16: 3.363 ns) and the second at
+3.174 ns, with 468 delay buffers in all. No delay buffer was taken back (FLW 969). After the
+stage's repair, slow, ``func``:
+
+=========  ==========================  ==========================
+domain     route 16, insertion (skew)  route 17, insertion (skew)
+=========  ==========================  ==========================
+core_clk   3.015 to 3.423 (0.409)      2.792 to 3.292 (0.500)
+=========  ==========================  ==========================
+
+The skew is the front ends' own latency range (0.43 ns from their snapshot memory to their
+latest register) with the top's registers inside it. Setup -0.01 ns and hold +0.03 ns.
+``runs/rsu_chip_route_17_clocks.png`` shows the tree stage's clock cells and trunks
+(``make chip-clock-image``).
+
+Global and detailed route
+-------------------------
+
+Overflow 0 and 3.343 m of wire at the global route::
+
+    fresh route after_repair: slow max worst slack -0.085 tns -0.116
+    fresh route after_repair: slow min worst slack -0.055 tns -0.055
+    fresh route after_repair: fast min worst slack -0.018 tns -0.018
+    core_clk     all         5008   2.735   3.082   3.246  skew 0.511
+    core_clk     all         5322   2.735   3.079   3.246  skew 0.511   (shift)
+
+The detailed route ended with no violation and 2.572 m of wire in 26 minutes.
+
+Clocks on the routed database
+-----------------------------
+
+The ECO's first round extracted the routed database (setup +0.129 ns, hold -0.005 ns slow and
+-0.024 ns fast). On that extraction, scaled as the sign-off scales it, the top's report by the
+front ends' views and the flat check (``flow/checks/clock_tree.tcl`` on netlists written from the
+routed database and rsu_fe's final one) gave, slow:
+
+========================  ============================  ============================
+domain                    top's report, views           flat
+========================  ============================  ============================
+core_clk, ``func``        2.880 to 3.437 (0.557)        2.938 to 3.492 (0.554)
+scan_clk, ``shift``       2.830 to 3.437 (0.607)        2.905 to 3.492 (0.587)
+========================  ============================  ============================
+
+Both flat figures pass, insertion by 8 ps. The latest flat sink is u_fe1's
+``u_snap.ram_read_enable`` register at 3.492 ns, which its view puts at 3.403 ns: the views give
+the block's clock latency from an extraction at nominal capacitance. The earliest are the table
+memory's clock pin (2.938 ns) and u_fe3's snapshot memory in ``shift`` (2.905 ns). The top's own
+latest registers are ``u_demod.branch_held`` at 3.437 ns.
+
+The ECO rounds were stopped in their first round and started again with a step that takes back
+the first buffer of a balancing delay chain that drives front ends alone, where their latest
+register with 0.1 ns added for the views lies above 3.45 ns and their earliest sink less the
+buffer's delay stays above the rest of the domain. On this database it takes back
+``clock_delay_230_0`` (0.124 ns) ahead of u_fe0 and u_fe1's core clock and keeps the two chains
+ahead of u_fe2 and u_fe3. By the views u_fe0 and u_fe1 then lie 0.1 ns lower.
