@@ -137,6 +137,20 @@ SATURATE_COUNTS = (1, 2)
 COMMIT_LEAD = 983
 CORNER = -32768
 
+# A full-scale carrier exactly at the IF with one phase on every element, after noise alone. Through
+# the saturate set the bench's alignment puts the front-end outputs at -67.5 degrees, so y stays at
+# (-32768, -32768) and a block sums to Zb = 2^37, which 39 bits hold and which points away from a preamble.
+CARRIER_AMPLITUDE = 511.0
+CARRIER_PHASE = np.pi / 8
+CARRIER_NOISE_SIGMA = 8.0
+CARRIER_LEAD_IN = 2048
+CARRIER_LENGTH = 16384
+CARRIER_SEED = 110
+CARRIER_SUM = 1 << 37
+# blocks that may still hold the noise or the settling filters
+CARRIER_SETTLE_BLOCKS = 2
+CARRIER_SHARE = 0.95
+
 ALIGNMENTS = 64
 FREQUENCY_LIMIT = 1280
 ANGLE_LIMIT = 512
@@ -657,6 +671,55 @@ def chip_cases(folder, taps):
     if worst["frequency"] > MODEL_SHARE * FREQUENCY_LIMIT or worst["angle"] > MODEL_SHARE * ANGLE_LIMIT \
             or worst["level"] > MODEL_SHARE * LEVEL_LIMIT:
         raise SystemExit(f"spread over alignments exceeds the model's share of a bench limit: {worst}")
+    carrier_case(folder, taps)
+
+
+def carrier_input():
+    generator = np.random.default_rng(CARRIER_SEED)
+    length = CARRIER_LEAD_IN + CARRIER_LENGTH
+    t = np.arange(length)
+    carrier = np.zeros(length)
+    span = slice(CARRIER_LEAD_IN, length)
+    carrier[span] = CARRIER_AMPLITUDE * np.cos(np.pi / 2 * t[span] + CARRIER_PHASE)
+    return [model.quantize_adc(generator.normal(0.0, CARRIER_NOISE_SIGMA, length) + carrier)
+            for _ in range(model.ELEMENTS)]
+
+
+def carrier_case(folder, taps):
+    """At the bench's alignment, with the set committed at the first output or at the latest that the
+    bench allows, the model must declare nothing, and the carrier's blocks must sum to exactly 2^37 and
+    pass the rest of the block test, so that only their direction keeps them out."""
+    name = "carrier"
+    adc = carrier_input()
+    half = gen_coef.band_pass(taps)
+    invalid = 5 + taps
+    first_block = ((CARRIER_LEAD_IN - BENCH_FIRST_ADC) // model.DECIMATION - invalid) // model.BLOCK_SAMPLES \
+        + CARRIER_SETTLE_BLOCKS
+    latest = (CARRIER_LEAD_IN - COMMIT_LEAD - BENCH_FIRST_ADC) // model.DECIMATION + 1
+    shares = []
+    for switch in (0, latest):
+        elements = bench_loaded(adc, taps, half, switch)
+        acquisition = model.Acquisition(elements)
+        detection = acquisition.search(0)
+        if detection is not None:
+            raise SystemExit(f"{name}: the model declares written sample {detection.declared} with the set "
+                             f"committed at output {switch}")
+
+        count = acquisition.count // model.BLOCK_SAMPLES * model.BLOCK_SAMPLES
+        block_re = acquisition.z_re[:count].reshape(-1, model.BLOCK_SAMPLES).sum(axis=1)[first_block:]
+        block_im = acquisition.z_im[:count].reshape(-1, model.BLOCK_SAMPLES).sum(axis=1)[first_block:]
+        energy = acquisition.energy[:count].reshape(-1, model.BLOCK_SAMPLES).sum(axis=1)[first_block:]
+        reversed_passes = model.block_coherent(-block_re, -block_im, energy, model.DEFAULT_THRESHOLD)
+        at_limit = (block_re == CARRIER_SUM) & (block_im == 0) & reversed_passes
+        shares.append(float(at_limit.mean()))
+        if shares[-1] < CARRIER_SHARE:
+            raise SystemExit(f"{name}: {100 * shares[-1]:.1f}% of the carrier's blocks sum to 2^37 and pass the "
+                             f"block test when reversed, with the set committed at output {switch}")
+
+    words = (adc[3] & 0x3FF) << 30 | (adc[2] & 0x3FF) << 20 | (adc[1] & 0x3FF) << 10 | (adc[0] & 0x3FF)
+    write_hex(folder / f"chip_{name}_adc.hex", words, 10)
+    print(f"chip {name}: {words.size} ADC samples, carrier from sample {CARRIER_LEAD_IN}; blocks at Zb = 2^37 "
+          f"that pass the block test when reversed: {100 * min(shares):.1f}%; no declaration")
 
 
 def main():
