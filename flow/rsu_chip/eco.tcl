@@ -191,6 +191,11 @@ if {$round eq "func"} {
   }
   puts "eco: $taken front-end delay buffers taken back"
   if {$taken} {
+    # the changed net needs an estimate, or repair stops with EST-0104
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner [file rootname $::env(CHIP_SPEF)]_$corner.spef
+    }
     report_clock_arrivals slow "front-end branches taken back, functional"
   }
 }
