@@ -653,5 +653,5 @@ Open at the current commit, beyond release 1.1's list:
   alignment. Blocks of the tone alone pass the whole block test about once in ten at 12 taps, and at
   some alignments of the model two of them run into the first burst's preamble, which then trains on
   them and reports a level up to a third lower.
-- The chip bench's runs take about 50 s in all, against the 40 s at which the sign-off notes that
-  gatesim and mutants slow down.
+- The chip bench's runs take up to 51 s in all, depending on the machine's load, against the 40 s at
+  which the sign-off notes that gatesim and mutants slow down.
