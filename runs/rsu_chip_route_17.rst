@@ -76,3 +76,26 @@ register with 0.1 ns added for the views lies above 3.45 ns and their earliest s
 buffer's delay stays above the rest of the domain. On this database it takes back
 ``clock_delay_230_0`` (0.124 ns) ahead of u_fe0 and u_fe1's core clock and keeps the two chains
 ahead of u_fe2 and u_fe3. By the views u_fe0 and u_fe1 then lie 0.1 ns lower.
+
+That start stopped in the functional round's load repair with EST-0104 (inconsistent parasitics
+state), since the net destroyed by hand had no estimate. The round now estimates every net and
+reads the scaled extraction again after a take-back, and the third start of the ECO stage ran
+through.
+
+ECO rounds
+----------
+
+The functional round took back ``clock_delay_230_0``, added no useful-skew buffer (no endpoint
+under 0.1 ns of setup slack), added 221 cells and routed 1,494 nets again in 27 minutes::
+
+    before: slow max worst slack 0.129 tns 0.000
+    before: slow min worst slack -0.005 tns -0.005
+    before: fast min worst slack -0.024 tns -0.106
+    after: slow max worst slack 0.103 tns 0.000
+    after: slow min worst slack 0.118 tns 0.000
+    after: fast min worst slack 0.026 tns 0.000
+
+The flat clock check on that round's database and extraction, slow: core_clk 2.940 to 3.445 ns
+(skew 0.505 ns, latest ``u_demod.branch_held[7]``, earliest the table memory's clock pin),
+scan_clk 2.912 to 3.445 ns (0.533 ns, earliest u_fe0's snapshot memory), adc_clk 2.692 to
+3.155 ns (0.463 ns), host_clk 2.739 to 2.958 ns (0.219 ns).
