@@ -99,3 +99,23 @@ The flat clock check on that round's database and extraction, slow: core_clk 2.9
 (skew 0.505 ns, latest ``u_demod.branch_held[7]``, earliest the table memory's clock pin),
 scan_clk 2.912 to 3.445 ns (0.533 ns, earliest u_fe0's snapshot memory), adc_clk 2.692 to
 3.155 ns (0.463 ns), host_clk 2.739 to 2.958 ns (0.219 ns).
+
+The four rounds ended after 69 minutes, slow corner unless marked, worst slack in ns:
+
+=============  ==============  ==============  ==============  ===========================
+round          setup before    setup after     hold after      cells added, nets rerouted
+=============  ==============  ==============  ==============  ===========================
+func           +0.129          +0.103          +0.118 (fast    221, 1,494
+                                               +0.026)
+shift          (shift mode)    (shift mode)    +0.039 (fast    38, 348
+                                               +0.016)
+shift_held     (shift mode)    (shift mode)    +0.116 (fast    13, 26
+                                               +0.050)
+func_held      +0.017          +0.134          +0.116 (fast    11, 37
+                                               +0.050)
+=============  ==============  ==============  ==============  ===========================
+
+The shift rounds took the functional setup slack from +0.103 to +0.017 ns at ``u_queue.state``,
+which the last round brought back. It left three ``u_queue.state`` registers on their clock for
+want of room under the domain's latest sink (0.186 to 0.198 ns, less than a useful-skew step
+and the 0.05 ns kept below that sink).
