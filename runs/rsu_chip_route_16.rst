@@ -136,11 +136,12 @@ The ECO rounds ran from 20:41. Their own reports, slow corner, worst setup and h
 The functional round left setup worse than it found it, and the held functional round was still
 repairing at 23:10, against route 15's 13:56 for the same round. The cause was not read.
 
-Not yet run
------------
+Not run
+-------
 
-At the time of this record the run was in its last ECO round. The ECO rounds, the delay-cell
-stage, the GDS, the hand-off views, the sign-off of rsu_chip, the flat clock, timing and power
-checks, the strict antenna deck, the scan shift and the reset check have not run on route 16.
-rsu_fe's sign-off ran again on rsu_fe route 7 with SIGNOFF PASS (30 checks, setup +0.5298 ns, hold
-+0.041851 ns, within 2% of its recorded row).
+The run stopped with the session in its last ECO round, and its build folder was not kept. The
+delay-cell stage, the GDS, the hand-off views, the sign-off of rsu_chip, the flat clock, timing and
+power checks, the strict antenna deck, the scan shift and the reset check never ran on route 16.
+rsu_chip route 17 lays out the next RTL from an empty build folder. rsu_fe's sign-off ran again on
+rsu_fe route 7 with SIGNOFF PASS (30 checks, setup +0.5298 ns, hold +0.041851 ns, within 2% of its
+recorded row).

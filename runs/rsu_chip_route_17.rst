@@ -119,3 +119,73 @@ The shift rounds took the functional setup slack from +0.103 to +0.017 ns at ``u
 which the last round brought back. It left three ``u_queue.state`` registers on their clock for
 want of room under the domain's latest sink (0.186 to 0.198 ns, less than a useful-skew step
 and the 0.05 ns kept below that sink).
+
+The delay-cell stage added no cell (two nets routed again), and the final database, GDS and
+hand-off views followed by 09:31. ``runs/rsu_chip_route_17.png`` is the final layout and ``runs/rsu_chip_route_17_grid.png`` the same
+with its supply grid (``flow/rsu_chip/image.tcl`` on ``6_final.odb``).
+
+Clocks, flat
+------------
+
+``flow/checks/clock_tree.tcl`` on the final netlists of both levels with the sign-off's parasitics
+(``make check-clocks``; the views step gave the same figures on the flow's extraction). Every check
+passes:
+
+====================  =========================  =========================
+domain                slow, insertion (skew)     fast, insertion (skew)
+====================  =========================  =========================
+adc_clk               2.689 to 3.151 (0.461)     1.178 to 1.410 (0.232)
+core_clk              2.937 to 3.434 (0.497)     1.238 to 1.515 (0.277)
+host_clk              2.738 to 2.960 (0.222)     1.157 to 1.260 (0.103)
+scan_clk, ``shift``   2.911 to 3.434 (0.523)     1.238 to 1.515 (0.277)
+====================  =========================  =========================
+
+The latest sink is ``u_demod.metric_size[11]``, the earliest the table memory's clock pin in
+``func`` and u_fe0's snapshot memory in ``shift``. Against the routed database before the ECO
+(3.492 ns), the take-back lowered the insertion by 58 ps.
+
+Sign-off
+--------
+
+signoff 1.6d at each level:
+
+- rsu_fe SIGNOFF PASS, 30 checks, within 2% of rsu_fe route 7's recorded row (setup +0.5298 ns,
+  hold +0.041851 ns), on the block built again in the empty build folder.
+- rsu_chip SIGNOFF OPEN, 28 checks passing, run with ``--record``, which wrote its figures to
+  ``runs/signoff.csv`` (cell area 701,915 um2, wire 2.5781 m, power 51.516 mW, setup +0.133648 ns,
+  hold +0.05026 ns, 748 excepted endpoints, 30,807 logic cells at the top). Open, each on its
+  pending row: routing, the tool row (64 bond pads on TopMetal2), and mutants (25 of 30 in the
+  default draw). DRC with the coverage windows, LVS (124,113 instances, 40,695 nets), gatesim,
+  equivalence, crossings and clocks pass. IR: 0.236% on VDD and 0.221% on VSS.
+- The scan shift passed, 4 of 4 chains, 10,906 flip-flops, and rsu_fe's chain of 1,401. The
+  four-state reset simulation passed.
+
+Own checks
+----------
+
+The targets of ``make own-checks``, on the sign-off's parasitics:
+
+- clocks: pass at both corners in both modes, with the figures of the table above;
+- flat timing: pass in both modes at both corners (func slow setup +0.134 ns and hold +0.116 ns,
+  func fast hold +0.042 ns, shift slow hold +0.116 ns, shift fast hold +0.042 ns);
+- flat utilization 52.60% (pass, at most 53%; route 15: 52.66%);
+- hold cells 0.79% (rsu_chip) and 1.07% (rsu_fe);
+- current density: rsu_chip 45.91% of the limit on VDD and 54.59% on VSS (route 15: 45.89% and
+  50.45%), the worst a Metal1 rail at (1355.0, 2494.8) um under the clock pads; rsu_fe 7.01% and
+  8.92%;
+- no signal or clock wire above Metal5 in 40,162 nets;
+- strict antenna deck: no gate over the kit's ratio.
+
+Before and after
+----------------
+
+==========================  ================  ================
+figure                      route 15          route 17
+==========================  ================  ================
+setup, sign-off             +0.2401           +0.1336
+hold, sign-off              +0.0478           +0.0503
+core_clk insertion (skew)   3.939 (0.704)     3.434 (0.497)
+scan_clk skew, ``shift``    0.789             0.523
+wire                        2.506 m           2.578 m
+flat utilization            52.66%            52.60%
+==========================  ================  ================

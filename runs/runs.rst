@@ -445,7 +445,7 @@ specification's uncertainty; hold before the clock tree is shown for reference o
      - rsu_chip
      - global route at d62c1b5 on rsu_fe route 7, after the ``acq`` and ``demod`` repairs; core_clk
        2.951 to 3.362 ns (skew 0.411 ns) at the global route; detailed route without violations;
-       ECO, GDS and sign-off not finished at the time of the record
+       stopped in its ECO rounds and not finished
      - -0.110 (global route)
      - -0.310
      - -0.052 (global route)
@@ -453,3 +453,16 @@ specification's uncertainty; hold before the clock tree is shown for reference o
      - not run
      - not run
      - ``rsu_chip_route_16.rst``
+   * - chip route 17
+     - rsu_chip
+     - GDS at e216a75 on rsu_fe route 7, after the ``acq`` repairs for tones and saturated squares,
+       with fine gates moved to their registers and a front-end delay buffer taken back in the ECO;
+       SIGNOFF OPEN on the two pending rows (routing tool row, mutants), recorded; flat clocks meet
+       the targets at both corners and in both modes (core_clk 3.434 ns, skew 0.497 ns)
+     - +0.1336
+     - 0.000
+     - +0.0503
+     - 0
+     - clean (coverage windows pass)
+     - 701,915
+     - ``rsu_chip_route_17.rst``

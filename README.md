@@ -8,36 +8,35 @@ reports to a host over a nibble link. It is built in IHP SG13G2 at a 118 MHz cor
 chip: the top `rsu_chip` with the pad ring and three SRAMs, and four copies of the hardened front end
 `rsu_fe`, each with its snapshot SRAM.
 
-![rsu_chip final layout, rsu_chip route 15](runs/rsu_chip_route_15.png)
+![rsu_chip final layout, rsu_chip route 17](runs/rsu_chip_route_17.png)
 
-The chip is not signed off, and the RTL of this commit has no finished layout yet. rsu_chip route 16,
-the layout of the two repairs below, runs with the make targets of commit d62c1b5 on rsu_fe route 7.
-Its global route has overflow 0, setup -0.110 ns before the ECO rounds and core_clk at 2.951 to
-3.362 ns (skew 0.411 ns) at the slow corner, and its detailed route ended without violations. Its
-ECO rounds, GDS and sign-off have not finished (run record rsu_chip route 16). rsu_fe route 7 gives SIGNOFF PASS again
-at this commit. The picture and the table below are of route 15, the last finished layout, built
-from commit 0ab9ee4, whose `acq` and `demod` are the ones before the repairs. Route 15 gave SIGNOFF
-FAIL with 26 checks passing, failing only on two pending rows since removed, and missed the clock
-targets at the slow corner (core_clk 3.939 ns and 0.704 ns, scan_clk 0.789 ns of skew in `shift`),
-which route 14 met (3.333 ns and 0.545 ns). The tree stage has changed since (trials t20 to t28 in
-the run records of routes 15 and 16). Each open item stands in `signoff/pending` with its figure and
-cause, the clock targets included.
+The chip is not signed off. rsu_chip route 17, the layout of this commit's RTL built by the make
+targets on rsu_fe route 7, gives SIGNOFF OPEN with 28 checks passing: every failed item stands on
+a pending row of `signoff/pending`, the routing tool row and the top's mutants (25 of 30). rsu_fe
+gives SIGNOFF PASS at this commit. Route 17 meets the clock targets at both corners and in both
+modes, checked flat on the sign-off's parasitics (core_clk 2.937 to 3.434 ns with 0.497 ns of skew
+at the slow corner, scan_clk 0.523 ns of skew in `shift`), which routes 15 and 16 had missed. The
+picture and the table below are of route 17 (run record rsu_chip route 17).
 
-The top's RTL carries seven repairs since route 13, each with a run of the chip bench that failed
+The top's RTL carries ten repairs since route 13, each with a run of the chip bench that failed
 before it: a host-link `RESET` acts while a command is unanswered, so a host can always bring the
 link back (`recovery`); pass 2 is decoded from its first chip (`late_search`); the front ends stop
 only after the search has confirmed a stop without a declaration (`drain`); the replay figures count
 to catch-up (`replay`); a `CTRL` write that clears `search_en` waits for the samples in flight,
 so that a burst declared against it finishes (`search_off`, route 15); `acq` no longer takes the
 rounding of a weak noise floor for coherence, and `demod` needs eight decoded bits for the flag
-(`noise_floor`, route 16). No ECO patch or metal change stands beside the flow: every result comes
-from `make`.
+(`noise_floor`, route 16); `acq`'s block test turns away a steady tone whose square does not turn
+as a preamble's within 361 kHz does (`interferer`), its lag product no longer wraps when the
+previous square is (-32768, -32768) (`saturate`), and its block sums have the 39 bits that such
+squares need (`carrier`, route 17). The ECO's first functional round takes back one clock delay
+buffer ahead of two front ends by a rule in the flow (`flow/rsu_chip/eco.tcl`), and no ECO patch or
+metal change stands beside the flow: every result comes from `make`.
 
 Release 1.1 (the release note in doc/) is one `make signoff` from a clean checkout of commit 8f860bb
 in an empty build folder, which built rsu_fe route 6 and rsu_chip route 12 with SIGNOFF OPEN at the
 top and missed the clock targets. Release 1.2, which rebuilds the clock trees of both levels to the
 specification's insertion budget (run records rsu_fe route 7, rsu_chip tree 1 and rsu_chip route 13
-to route 15), is not tagged yet: it waits for a layout that meets the clock targets again and one
+to route 17), is not tagged yet. Route 17 meets the clock targets again, and the release waits for one
 `make signoff` from a clean checkout. Release 1.0
 was rsu_chip route 7 from commit ecfb5b2. `runs/runs.rst` lists every run with its record.
 
@@ -54,24 +53,24 @@ met that path without an RTL change, after repair on fresh global routes, so the
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off, rsu_fe | SIGNOFF PASS, both modes | SIGNOFF PASS, 30 checks, within 2% of its recorded row (rsu_fe route 7 in the build folder) | rsu_chip route 16 | d62c1b5 |
-| sign-off, rsu_chip | SIGNOFF PASS, both modes | SIGNOFF FAIL, 26 checks pass (DRC with the coverage windows, LVS, antenna, IR, gatesim, equivalence, clocks); failed only on the two pending rows of route 14's misses, which nothing fails under any more (rows removed after the run); open: routing (tool row) and mutants (25 of 30) | rsu_chip route 15 | 0ab9ee4 |
-| setup at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | rsu_fe +0.530 ns; rsu_chip +0.2401 ns routed and extracted | rsu_chip route 15 | 0ab9ee4 |
-| hold at slow and fast | >= 0 | rsu_fe +0.042 ns; rsu_chip +0.0478 ns (route 14: removal -0.037 ns in `shift`) | rsu_chip route 15 | 0ab9ee4 |
-| constraints by mode, uncertainty, port budgets, drivers, loads | locked limits | sdc, constrained and exceptions pass at both levels | rsu_chip route 15 | 0ab9ee4 |
-| clock-domain crossings | every crossing through a listed scheme | every crossing passes at both levels; rsu_chip's check failed only on route 14's pending row for `time_tick`'s synchronizer, whose scan segment end is gone | rsu_chip route 15 | 0ab9ee4 |
+| sign-off, rsu_fe | SIGNOFF PASS, both modes | SIGNOFF PASS, 30 checks, within 2% of its recorded row (rsu_fe route 7, built again in an empty build folder) | rsu_fe route 7 | bfe3ece |
+| sign-off, rsu_chip | SIGNOFF PASS, both modes | SIGNOFF OPEN, 28 checks pass (DRC with the coverage windows, LVS, antenna, IR, gatesim, equivalence, clocks, crossings); open: routing (tool row) and mutants (25 of 30), both on pending rows; figures recorded in `runs/signoff.csv` | rsu_chip route 17 | e216a75 |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | rsu_fe +0.530 ns; rsu_chip +0.1336 ns routed and extracted | rsu_chip route 17 | e216a75 |
+| hold at slow and fast | >= 0 | rsu_fe +0.042 ns; rsu_chip +0.0503 ns | rsu_chip route 17 | e216a75 |
+| constraints by mode, uncertainty, port budgets, drivers, loads | locked limits | sdc, constrained and exceptions pass at both levels | rsu_chip route 17 | e216a75 |
+| clock-domain crossings | every crossing through a listed scheme | every crossing passes at both levels | rsu_chip route 17 | e216a75 |
 | front-end output rate | <= 8 ADC cycles per output | 8 | rsu_fe bench, workload run | 4a93415 |
-| replay throughput | <= 3.0 core cycles per element sample | 3.0 | rsu_chip bench, workload run | 0ab9ee4 |
-| standard cells | about 32,000 | 72,488 logic cells (4 x 10,463 + 30,636 at the top), `FIR_TAPS` = 12 | placement of rsu_chip route 16 | d62c1b5 |
-| core utilization | 53% flat, at RTL freeze | 52.66%, final databases (route 14: 52.45%) | `make check-utilization`, rsu_chip route 15 | 0ab9ee4 |
-| static IR drop | 3% per rail, 1.0% in rsu_fe | rsu_fe 0.031% (0.369 mV on VDD); rsu_chip 0.232% (2.78 mV on VDD) at the frozen die's 4 source points a rail | sign-off's ir check, rsu_chip route 15 | 0ab9ee4 |
-| current density | DC limits of the technology LEF | rsu_fe 8.92%, rsu_chip 50.45% of the limit at most (a Metal1 rail on VSS; the worst VDD rail, 45.89%, is at (1540.3, 2498.6) um, under the clock pads) | `make check-current`, rsu_chip route 15 | 0ab9ee4 |
-| skew 0.6 ns, insertion 3.5 ns | per domain, SRAM pins included | route 15 missed at the slow corner: core_clk 3.236 to 3.939 ns (skew 0.704 ns) in `func`, scan_clk 3.939 ns and 0.789 ns in `shift`; adc_clk 3.362 and 0.518 ns, host_clk 3.188 and 0.287 ns pass; fast: 1.663 ns and 0.316 ns at most, pass (route 14 met every figure: core_clk 3.333 ns, 0.545 ns). Route 16 at its global route, estimated: core_clk 2.951 to 3.362 ns (0.411 ns), scan_clk 2.945 to 3.391 ns (0.446 ns), not yet checked on a finished layout | `make check-clocks`, rsu_chip route 15; global route of route 16 | 0ab9ee4; d62c1b5 |
-| hold buffers | under 8% of cell area | rsu_fe 1.07%, rsu_chip 1.14% | `make check-hold`, rsu_chip route 15 | 0ab9ee4 |
+| replay throughput | <= 3.0 core cycles per element sample | 3.0 | rsu_chip bench, workload run | e216a75 |
+| standard cells | about 32,000 | 72,659 logic cells (4 x 10,463 + 30,807 at the top), `FIR_TAPS` = 12 | sign-off's size check, rsu_chip route 17 | e216a75 |
+| core utilization | 53% flat, at RTL freeze | 52.60%, final databases (route 15: 52.66%) | `make check-utilization`, rsu_chip route 17 | e216a75 |
+| static IR drop | 3% per rail, 1.0% in rsu_fe | rsu_fe 0.031% (0.369 mV on VDD); rsu_chip 0.236% (2.84 mV on VDD) at the frozen die's 4 source points a rail | sign-off's ir check, rsu_chip route 17 | e216a75 |
+| current density | DC limits of the technology LEF | rsu_fe 8.92%, rsu_chip 54.59% of the limit at most (a Metal1 rail on VSS at (1355.0, 2494.8) um, under the clock pads; the worst VDD rail, 45.91%, is at (1467.4, 2491.0) um) | `make check-current`, rsu_chip route 17 | e216a75 |
+| skew 0.6 ns, insertion 3.5 ns | per domain, SRAM pins included | met at both corners and in both modes: slow core_clk 2.937 to 3.434 ns (skew 0.497 ns), scan_clk 2.911 to 3.434 ns (0.523 ns) in `shift`, adc_clk 3.151 and 0.461 ns, host_clk 2.960 and 0.222 ns; fast 1.515 ns and 0.277 ns at most (route 15 missed at the slow corner: core_clk 3.939 ns, 0.704 ns) | `make check-clocks`, rsu_chip route 17 | e216a75 |
+| hold buffers | under 8% of cell area | rsu_fe 1.07%, rsu_chip 0.79% | `make check-hold`, rsu_chip route 17 | e216a75 |
 | idle power | at most 15% of full load | 13.16%: idle 5.438 mW, full load 41.331 mW (clock trees 77.3% of idle and 52.4% of load), one burst period of the sustained workload, typical parasitics of sign-off (route 14: 13.39%) | `make check-power`, rsu_chip route 15 | 0ab9ee4 |
-| scan | four chains on host pads | four chains flushed on the routed netlist (10,886 flip-flops), rsu_fe's chain on its routed netlist (1,401) | `tests/scan_shift/run.sh`, rsu_chip route 15 | 0ab9ee4 |
-| signal and supply layers | Metal1 to Metal5, grid on TopMetal1/2 | rsu_fe routed within them; rsu_chip no routed signal wire above Metal5 in 39,702 nets (own check; sign-off's item also counts the bond pads and stays open as a tool row) | `make check-signal-layers`, rsu_chip route 15 | 0ab9ee4 |
-| antenna, kit's deck with diffusion counted per layer | no gate over the kit's ratios | no gate over the ratio | `make check-antenna-strict`, rsu_chip route 15 | 0ab9ee4 |
+| scan | four chains on host pads | four chains flushed on the routed netlist (10,906 flip-flops), rsu_fe's chain on its routed netlist (1,401) | `tests/scan_shift/run.sh`, rsu_chip route 17 | e216a75 |
+| signal and supply layers | Metal1 to Metal5, grid on TopMetal1/2 | rsu_fe routed within them; rsu_chip no routed signal wire above Metal5 in 40,162 nets (own check; sign-off's item also counts the bond pads and stays open as a tool row) | `make check-signal-layers`, rsu_chip route 17 | e216a75 |
+| antenna, kit's deck with diffusion counted per layer | no gate over the kit's ratios | no gate over the ratio | `make check-antenna-strict`, rsu_chip route 17 | e216a75 |
 
 Every open item stands in `signoff/pending` with its figure. One row is the command's own limit
 (reason starting with 'tool:'): at the top, its routing item counts the chip's ports, which are the
