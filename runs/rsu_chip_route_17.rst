@@ -170,6 +170,7 @@ The targets of ``make own-checks``, on the sign-off's parasitics:
   func fast hold +0.042 ns, shift slow hold +0.116 ns, shift fast hold +0.042 ns);
 - flat utilization 52.60% (pass, at most 53%; route 15: 52.66%);
 - hold cells 0.79% (rsu_chip) and 1.07% (rsu_fe);
+- idle power 12.61% of full load, idle 5.112 mW against 40.540 mW (route 15: 13.16%);
 - current density: rsu_chip 45.91% of the limit on VDD and 54.59% on VSS (route 15: 45.89% and
   50.45%), the worst a Metal1 rail at (1355.0, 2494.8) um under the clock pads; rsu_fe 7.01% and
   8.92%;

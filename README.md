@@ -67,7 +67,7 @@ met that path without an RTL change, after repair on fresh global routes, so the
 | current density | DC limits of the technology LEF | rsu_fe 8.92%, rsu_chip 54.59% of the limit at most (a Metal1 rail on VSS at (1355.0, 2494.8) um, under the clock pads; the worst VDD rail, 45.91%, is at (1467.4, 2491.0) um) | `make check-current`, rsu_chip route 17 | e216a75 |
 | skew 0.6 ns, insertion 3.5 ns | per domain, SRAM pins included | met at both corners and in both modes: slow core_clk 2.937 to 3.434 ns (skew 0.497 ns), scan_clk 2.911 to 3.434 ns (0.523 ns) in `shift`, adc_clk 3.151 and 0.461 ns, host_clk 2.960 and 0.222 ns; fast 1.515 ns and 0.277 ns at most (route 15 missed at the slow corner: core_clk 3.939 ns, 0.704 ns) | `make check-clocks`, rsu_chip route 17 | e216a75 |
 | hold buffers | under 8% of cell area | rsu_fe 1.07%, rsu_chip 0.79% | `make check-hold`, rsu_chip route 17 | e216a75 |
-| idle power | at most 15% of full load | 13.16%: idle 5.438 mW, full load 41.331 mW (clock trees 77.3% of idle and 52.4% of load), one burst period of the sustained workload, typical parasitics of sign-off (route 14: 13.39%) | `make check-power`, rsu_chip route 15 | 0ab9ee4 |
+| idle power | at most 15% of full load | 12.61%: idle 5.112 mW, full load 40.540 mW (clock trees 76.1% of idle and 51.0% of load), one burst period of the sustained workload, typical parasitics of sign-off (route 15: 13.16%) | `make check-power`, rsu_chip route 17 | e216a75 |
 | scan | four chains on host pads | four chains flushed on the routed netlist (10,906 flip-flops), rsu_fe's chain on its routed netlist (1,401) | `tests/scan_shift/run.sh`, rsu_chip route 17 | e216a75 |
 | signal and supply layers | Metal1 to Metal5, grid on TopMetal1/2 | rsu_fe routed within them; rsu_chip no routed signal wire above Metal5 in 40,162 nets (own check; sign-off's item also counts the bond pads and stays open as a tool row) | `make check-signal-layers`, rsu_chip route 17 | e216a75 |
 | antenna, kit's deck with diffusion counted per layer | no gate over the kit's ratios | no gate over the ratio | `make check-antenna-strict`, rsu_chip route 17 | e216a75 |
