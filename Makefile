@@ -2,10 +2,11 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: help ci ci-early-chip signoff model cases bench bench-fe bench-chip mutants early scan-shift reset-x
+.PHONY: help ci ci-early-chip signoff model cases bench bench-fe bench-chip mutants early scan-shift reset-x \
+  check-selftests
 
 help:
-	@echo "make ci          what CI runs: model self-test, benches, rsu_fe through placement, early sign-off"
+	@echo "make ci          what CI runs: model and own-check self-tests, benches, rsu_fe through placement, early sign-off"
 	@echo "make bench       sign-off design and bench checks at both levels"
 	@echo "make fe-place    rsu_fe through detailed placement (fe-check, fe-timing, fe-early)"
 	@echo "make chip-place  rsu_chip through detailed placement on the placed rsu_fe"
@@ -60,7 +61,11 @@ scan-shift:
 reset-x:
 	tests/reset_x/run.sh
 
-ci: model reset-x bench fe-place fe-place-check fe-check fe-early ci-early-chip
+# own checks on test inputs that break and keep their rules
+check-selftests:
+	tests/wide_space/run.sh
+
+ci: model reset-x check-selftests bench fe-place fe-place-check fe-check fe-early ci-early-chip
 
 # the whole sign-off: both levels to GDS, the command at each level, then the own checks
 # Every step runs even when one before it fails, so that a failing sign-off

@@ -1,0 +1,18 @@
+#!/bin/sh
+# usage: wide_space.sh GDS TOPCELL FOLDER
+# The kit's recommended TopMetal2 space beside wide lines (TM2.bR) on a
+# layout, which the sign-off's DRC leaves out; flow/checks/wide_space.drc
+# holds the rule and flow/checks/drc_markers.py reads its report.
+gds=$1
+top=$2
+folder=$3
+rules=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+[ -f "$gds" ] || { echo "FAIL wide-line space: no layout $gds"; exit 2; }
+[ -f "$rules" ] || { echo "FAIL wide-line space: no kit rule table $rules"; exit 2; }
+mkdir -p "$folder" || exit 2
+folder=$(cd "$folder" && pwd)
+rm -f "$folder/wide_space.lyrdb"
+klayout -b -r "$(dirname "$0")/wide_space.drc" -rd input="$gds" -rd topcell="$top" -rd rules="$rules" \
+  -rd report="$folder/wide_space.lyrdb" -rd threads="${WIDE_SPACE_THREADS:-4}" > "$folder/wide_space_klayout.log" 2>&1 \
+  || { echo "FAIL wide-line space: klayout stopped (see $folder/wide_space_klayout.log)"; exit 2; }
+python3 "$(dirname "$0")/drc_markers.py" "$folder/wide_space.lyrdb" TM2.bR "wide-line space"

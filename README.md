@@ -87,9 +87,10 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-test, both levels' design, bench, mutant and coverage checks (90% of lines
-and branches), rsu_fe through detailed placement with its floorplan, scan and placement checks, and
-early sign-off on the placed rsu_fe and on the top's synthesized netlist. Other targets:
+It runs the model's self-test, the wide-line space check on test layouts that break and keep its
+rule, both levels' design, bench, mutant and coverage checks (90% of lines and branches), rsu_fe
+through detailed placement with its floorplan, scan and placement checks, and early sign-off on the
+placed rsu_fe and on the top's synthesized netlist. Other targets:
 
 | target | what it does |
 |---|---|
