@@ -1089,7 +1089,10 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The core ring runs in the 35 um gap on TopMetal1 (vertical sides) and TopMetal2 (horizontal sides) and
-is joined to the four ``VDD`` and four ``VSS`` pads. Standard cells take their supply from Metal1 rails.
+is joined to the four ``VDD`` and four ``VSS`` pads. Its ``VDD`` and ``VSS`` rings are 11 um wide and
+stand 5 um apart, the kit's recommended space beside a TopMetal2 line wider than 5 um over a run of
+more than 50 um (TM2.bR), which the sign-off's DRC leaves out and an own check measures on the final
+layout. Standard cells take their supply from Metal1 rails.
 TopMetal1 straps run vertically and TopMetal2 straps horizontally over the whole core at a pitch of
 75.6 um, 20 rows of 3.78 um. Every SRAM has its supplies on Metal4 stripes, which Metal5 straps across
 the macro join (``VDDARRAY`` to ``VDD``) and lift to TopMetal1. ``rsu_fe`` has its own rails, Metal5

@@ -13,9 +13,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core ring, rails and straps
 # The ring sits in the 35 um between the core and the pad row and takes the
-# supply from one VDD and VSS pad on each side.
+# supply from one VDD and VSS pad on each side. Its two rings of 11 um stand
+# 5 um apart, the kit's space beside a TopMetal2 line wider than 5 um over a
+# run of more than 50 um (TM2.bR), and 4 um from the core, so that the outer
+# ring keeps 4 um from the pad row.
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 3.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 11.0 -spacings 5.0 \
   -core_offsets 4.0 -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0 -spacing 31.8 -pitch 75.6 -offset 20.0 \
