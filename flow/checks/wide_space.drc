@@ -26,6 +26,10 @@ raise "wide_space.drc: rule table lacks TM2_bR, TM2_bR_w or TM2_bR_cr" unless sp
 topmetal2 = input(134, 0)
 inductor = input(27, 0)
 wide = topmetal2.not(inductor).sized(-(width / 2).um).sized((width / 2).um)
+# what the rule was given, for the script to judge (a layout without
+# TopMetal2 would pass unseen)
+puts "FIGURE topmetal2_area_um2 #{topmetal2.area}"
+puts "FIGURE wide_area_um2 #{wide.area}"
 topmetal2.sep(wide, space.um, projection_limits((run + 0.001).um, nil), transparent)
   .output("TM2.bR", "TopMetal2 space beside a line of #{width} um or wider, over a parallel run of more " \
           "than #{run} um, under #{space} um")

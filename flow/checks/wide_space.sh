@@ -15,4 +15,12 @@ rm -f "$folder/wide_space.lyrdb"
 klayout -b -r "$(dirname "$0")/wide_space.drc" -rd input="$gds" -rd topcell="$top" -rd rules="$rules" \
   -rd report="$folder/wide_space.lyrdb" -rd threads="${WIDE_SPACE_THREADS:-4}" > "$folder/wide_space_klayout.log" 2>&1 \
   || { echo "FAIL wide-line space: klayout stopped (see $folder/wide_space_klayout.log)"; exit 2; }
+# the deck's figures of what it read; a layout without TopMetal2 has not been checked
+area=$(sed -n 's/^FIGURE topmetal2_area_um2 //p' "$folder/wide_space_klayout.log")
+wide=$(sed -n 's/^FIGURE wide_area_um2 //p' "$folder/wide_space_klayout.log")
+[ -n "$area" ] && [ -n "$wide" ] || { echo "FAIL wide-line space: no area figures in $folder/wide_space_klayout.log"; exit 2; }
+echo "FIGURE topmetal2_area_um2 $area"
+echo "FIGURE wide_area_um2 $wide"
+python3 -c "import sys; sys.exit(0 if float(sys.argv[1]) > 0 else 1)" "$area" \
+  || { echo "FAIL wide-line space: no TopMetal2 (134/0) in $gds"; exit 2; }
 python3 "$(dirname "$0")/drc_markers.py" "$folder/wide_space.lyrdb" TM2.bR "wide-line space"

@@ -1,6 +1,7 @@
 # Test layouts for flow/checks/wide_space.sh, written at run time into the
 # folder given as -rd folder=PATH (klayout -b -r make_layouts.py).
-# bad.gds holds every case; good.gds the cases that must give no marker.
+# bad.gds holds every case; good.gds the cases that must give no marker;
+# other.gds has a Metal1 box (8/0) and no TopMetal2.
 # Each case is a pair of TopMetal2 lines (134/0), lengths and gaps in um.
 import klayout.db as db
 
@@ -32,3 +33,8 @@ def write(path, cases):
 
 write(f"{folder}/bad.gds", CASES)
 write(f"{folder}/good.gds", [case for case in CASES if not case[6]])
+
+other = db.Layout()
+other.dbu = 0.001
+other.create_cell("cases").shapes(other.layer(8, 0)).insert(db.DBox(0, 0, 100, 12))
+other.write(f"{folder}/other.gds")

@@ -2,7 +2,7 @@
 # Self-test of flow/checks/wide_space.sh on layouts that make_layouts.py
 # writes: the layout with every case must fail with one marker for each case
 # that breaks the rule and no other, the one without them must pass, and a
-# missing layout must stop the check.
+# missing layout or one without TopMetal2 must stop the check.
 set -u -o pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$root/build/own_checks/wide_space_test
@@ -13,7 +13,7 @@ verdict() {
   case $1 in PASS*) exit 0 ;; *) exit 1 ;; esac
 }
 klayout -b -r "$root/tests/wide_space/make_layouts.py" -rd folder="$work" > "$work/make_layouts.log" 2>&1 \
-  && [ -f "$work/bad.gds" ] && [ -f "$work/good.gds" ] || verdict "FAIL, test layouts not written (see $work/make_layouts.log)"
+  && [ -f "$work/bad.gds" ] && [ -f "$work/good.gds" ] && [ -f "$work/other.gds" ] || verdict "FAIL, test layouts not written (see $work/make_layouts.log)"
 "$root/flow/checks/wide_space.sh" "$work/bad.gds" cases "$work/bad" > "$work/bad.log"
 status=$?
 cat "$work/bad.log"
@@ -31,4 +31,9 @@ cat "$work/good.log"
 status=$?
 cat "$work/none.log"
 [ $status -eq 2 ] || verdict "FAIL, a missing layout gave exit $status, not 2"
-verdict "PASS, 2 markers where the rule is broken, none elsewhere, a missing layout stops the check"
+"$root/flow/checks/wide_space.sh" "$work/other.gds" cases "$work/other" > "$work/other.log"
+status=$?
+cat "$work/other.log"
+[ $status -eq 2 ] && grep -qx "FAIL wide-line space: no TopMetal2 (134/0) in $work/other.gds" "$work/other.log" \
+  || verdict "FAIL, a layout without TopMetal2 gave exit $status, not 2 with its line"
+verdict "PASS, 2 markers where the rule is broken, none elsewhere, a missing layout or one without TopMetal2 stops the check"
