@@ -1091,14 +1091,14 @@ Power grid and IR drop
 The core ring runs in the 35 um gap on TopMetal1 (vertical sides) and TopMetal2 (horizontal sides) and
 is joined to the four ``VDD`` and four ``VSS`` pads. Its ``VDD`` and ``VSS`` rings are 11 um wide and
 stand 5 um apart, the kit's recommended space beside a TopMetal2 line wider than 5 um over a run of
-more than 50 um (TM2.bR), which the sign-off's DRC leaves out and an own check measures on the final
-layout. Standard cells take their supply from Metal1 rails.
-TopMetal1 straps run vertically and TopMetal2 straps horizontally over the whole core at a pitch of
-75.6 um, 20 rows of 3.78 um. Every SRAM has its supplies on Metal4 stripes, which Metal5 straps across
-the macro join (``VDDARRAY`` to ``VDD``) and lift to TopMetal1. ``rsu_fe`` has its own rails, Metal5
-straps over its SRAM and vertical TopMetal1 straps (3 um at a 50.4 um pitch) as its supply pins. The
-top's horizontal TopMetal2 straps cross the blocks at right angles and join those pins, so the two
-grids need no common pitch.
+more than 50 um (TM2.bR). The kit's form of that rule, which the sign-off's DRC runs, gives no marker
+between two wide lines, so an own check measures the rule on the final layout. Standard cells take
+their supply from Metal1 rails. TopMetal1 straps run vertically and TopMetal2 straps horizontally over
+the whole core at a pitch of 75.6 um, 20 rows of 3.78 um. Every SRAM has its supplies on Metal4
+stripes, which Metal5 straps across the macro join (``VDDARRAY`` to ``VDD``) and lift to TopMetal1.
+``rsu_fe`` has its own rails, Metal5 straps over its SRAM and vertical TopMetal1 straps (3 um at a 50.4
+um pitch) as its supply pins. The top's horizontal TopMetal2 straps cross the blocks at right angles
+and join those pins, so the two grids need no common pitch.
 
 The requirement allows a static drop of 3% per core rail. The drops of the two levels add along the
 path from a pad to a cell in a front end, so the limit is shared as 2.0% at the top (pads to the

@@ -1,8 +1,9 @@
 #!/bin/sh
 # usage: wide_space.sh GDS TOPCELL FOLDER
 # The kit's recommended TopMetal2 space beside wide lines (TM2.bR) on a
-# layout, which the sign-off's DRC leaves out; flow/checks/wide_space.drc
-# holds the rule and flow/checks/drc_markers.py reads its report.
+# layout. The sign-off's DRC runs the kit's form of the rule, which gives no
+# marker between two wide lines; flow/checks/wide_space.drc holds the rule
+# without that gap and flow/checks/drc_markers.py reads its report.
 gds=$1
 top=$2
 folder=$3
