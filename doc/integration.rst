@@ -655,3 +655,11 @@ Open at the current commit, beyond release 1.1's list:
   them and reports a level up to a third lower.
 - The chip bench's runs take up to 51 s in all, depending on the machine's load, against the 40 s at
   which the sign-off notes that gatesim and mutants slow down.
+- The kit's recommended rules. The sign-off's DRC runs the kit's TM2.bR (5 um beside a TopMetal2
+  line wider than 5 um over a parallel run of more than 50 um), whose separation with shielding
+  gives no marker between two wide lines. The own check ``flow/checks/wide_space.sh`` measures the
+  rule without that gap on the final layout (``make check-wide-space``) and finds no marker on
+  rsu_chip route 18; route 17's ring, two 12 um rings 3 um apart, had two
+  (``rsu_chip:drc:rule/TM2.bR``). The sign-off's DRC also notes 873 markers that it does not count,
+  inside the kit's cells where a bond pad meets its I/O cell (Pad.fR, the recommended exit length
+  of Metal2 to TopMetal2); they were not examined here.

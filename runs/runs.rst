@@ -466,3 +466,16 @@ specification's uncertainty; hold before the clock tree is shown for reference o
      - clean (coverage windows pass)
      - 701,915
      - ``rsu_chip_route_17.rst``
+   * - chip route 18
+     - rsu_chip
+     - GDS at 3502c17 on rsu_fe route 7, route 17's RTL with the core ring's rings 11 um wide and 5 um
+       apart (TM2.bR); no TM2.bR marker by the own check (route 17's ring: 2); SIGNOFF OPEN on the two
+       pending rows (routing tool row, mutants), recorded; flat clocks meet the targets at both
+       corners and in both modes (core_clk 3.443 ns, skew 0.460 ns)
+     - +0.1971
+     - 0.000
+     - +0.0506
+     - 0
+     - clean (coverage windows pass)
+     - 702,211
+     - ``rsu_chip_route_18.rst``
