@@ -26,17 +26,18 @@ Before the run, the floorplan was built on the placed block's views in a folder 
 TopMetal2 supply wires were written to a layout and given to the own check
 ``flow/checks/wide_space.sh``:
 
-==============================================  ==========================================
-ring                                            markers, pad stubs
-==============================================  ==========================================
-12 um, 3 um apart, 4 um from the core (route    2, those of route 17's layout; stubs end
-17)                                             at the ring
-12 um, 5 um apart, 2 um from the core           1: 27 of pdngen's stubs for west ``VSS``
-                                                pins run across the core on TopMetal2, one
-                                                4.47 um beside a ``VDD`` strap over 2,066 um
-11 um, 5 um apart, 4 um from the core (this     0; stubs end at the ring
-run)
-==============================================  ==========================================
+.. list-table::
+   :header-rows: 1
+
+   * - ring: width, space, distance from the core
+     - markers, pad stubs
+   * - 12 um, 3 um, 4 um (route 17)
+     - 2, those of route 17's layout; stubs end at the ring
+   * - 12 um, 5 um, 2 um
+     - 1: 27 of pdngen's stubs for west ``VSS`` pins run across the core on TopMetal2, one 4.47 um
+       beside a ``VDD`` strap over 2,066 um
+   * - 11 um, 5 um, 4 um (this run)
+     - 0; stubs end at the ring
 
 The run's own floorplan gave the same TopMetal2 wires as that trial. The supply source points of
 ``signoff/rsu_chip.toml`` come out unchanged (``flow/rsu_chip/power_sources.tcl``).
