@@ -277,12 +277,9 @@ def tone_elements(adc, taps, first_adc):
 
 def block_shares(acquisition, threshold, samples):
     """share of the blocks in the first samples that pass the test, and that pass it without the
-    condition on the direction of -Zb"""
-    count = min(acquisition.count, samples) // model.BLOCK_SAMPLES * model.BLOCK_SAMPLES
-    block_re = acquisition.z_re[:count].reshape(-1, model.BLOCK_SAMPLES).sum(axis=1)
-    block_im = acquisition.z_im[:count].reshape(-1, model.BLOCK_SAMPLES).sum(axis=1)
-    energy = acquisition.energy[:count].reshape(-1, model.BLOCK_SAMPLES).sum(axis=1)
-    coherent = model.block_coherent(block_re, block_im, energy, threshold)
+    conditions on the direction of -Zb and on the balance of the turns"""
+    block_re, block_im, energy, turn, power = acquisition.block_sums(0, samples)
+    coherent = model.block_coherent(block_re, block_im, energy, turn, power, threshold)
     magnitude = model.approximate_magnitude(block_re, block_im)
     strong = (16 * magnitude >= threshold * energy) & (energy > 0) & (energy >= model.ACQ_FLOOR)
     return float(coherent.mean()), float(strong.mean())

@@ -705,11 +705,11 @@ def carrier_case(folder, taps):
             raise SystemExit(f"{name}: the model declares written sample {detection.declared} with the set "
                              f"committed at output {switch}")
 
-        count = acquisition.count // model.BLOCK_SAMPLES * model.BLOCK_SAMPLES
-        block_re = acquisition.z_re[:count].reshape(-1, model.BLOCK_SAMPLES).sum(axis=1)[first_block:]
-        block_im = acquisition.z_im[:count].reshape(-1, model.BLOCK_SAMPLES).sum(axis=1)[first_block:]
-        energy = acquisition.energy[:count].reshape(-1, model.BLOCK_SAMPLES).sum(axis=1)[first_block:]
-        reversed_passes = model.block_coherent(-block_re, -block_im, energy, model.DEFAULT_THRESHOLD)
+        block_re, block_im, energy, turn, power = acquisition.block_sums(0)
+        reversed_passes = model.block_coherent(-block_re, -block_im, energy, turn, power,
+                                               model.DEFAULT_THRESHOLD)[first_block:]
+        block_re = block_re[first_block:]
+        block_im = block_im[first_block:]
         at_limit = (block_re == CARRIER_SUM) & (block_im == 0) & reversed_passes
         shares.append(float(at_limit.mean()))
         if shares[-1] < CARRIER_SHARE:

@@ -34,11 +34,7 @@ def noise_run(task):
         i, q = model.fe_run(model.quantize_adc(samples_of_element), HALF, 0)
         elements.append((i[INVALID:], q[INVALID:]))
     acquisition = model.Acquisition(elements, threshold=threshold)
-    count = acquisition.count // model.BLOCK_SAMPLES * model.BLOCK_SAMPLES
-    block_re = acquisition.z_re[:count].reshape(-1, model.BLOCK_SAMPLES).sum(axis=1)
-    block_im = acquisition.z_im[:count].reshape(-1, model.BLOCK_SAMPLES).sum(axis=1)
-    energy = acquisition.energy[:count].reshape(-1, model.BLOCK_SAMPLES).sum(axis=1)
-    coherent = model.block_coherent(block_re, block_im, energy, threshold)
+    coherent = acquisition.coherent(0)
     declarations = 0
     position = 0
     while True:

@@ -251,14 +251,35 @@ def approximate_magnitude(real, imag):
     return np.maximum(a, b) + (np.minimum(a, b) >> 1)
 
 
-def block_coherent(block_re, block_im, block_energy, threshold):
-    """the block test: 16 |Zb| >= T Eb, T Eb >= 256 T, Eb > 0 and -Zb in the sector of a preamble"""
+def block_coherent(block_re, block_im, block_energy, block_turn, block_power, threshold):
+    """the block test: 16 |Zb| >= T Eb, T Eb >= 256 T, Eb > 0, -Zb in the sector of a preamble, and
+    2 |Wb + Wb-1| <= Pb + Pb-1 (block -1 of a search counts zero)"""
     magnitude = approximate_magnitude(block_re, block_im)
     # -Zb within 63.4 degrees of the positive real axis (|im| <= 2 (-re)): the turn of a preamble
-    # within 361 kHz of the carrier; a steady tone squares to a steady turn that passes the rest
+    # within 361 kHz of the carrier
     in_sector = (block_re < 0) & (np.abs(block_im) <= 2 * -block_re)
+    # a steady tone squares to a steady turn that passes the tests above; it turns one way, where the
+    # preamble's two FSK tones turn it either way about equally over two blocks
+    pair_turn = np.asarray(block_turn, dtype=np.int64).copy()
+    pair_turn[1:] += block_turn[:-1]
+    pair_power = np.asarray(block_power, dtype=np.int64).copy()
+    pair_power[1:] += block_power[:-1]
+    balanced = 2 * np.abs(pair_turn) <= pair_power
     return ((16 * magnitude >= threshold * block_energy) & (block_energy > 0)
-            & (threshold * block_energy >= threshold * ACQ_FLOOR) & in_sector)
+            & (threshold * block_energy >= threshold * ACQ_FLOOR) & in_sector & balanced)
+
+
+def octant(i, q):
+    """eighth of a turn of (i, q), 0 to 7 counter-clockwise from the positive real axis: quadrant 0
+    to 3 from the signs, and the upper half of the quadrant when |q| >= |i| in quadrants 0 and 2 or
+    |i| >= |q| in quadrants 1 and 3"""
+    i = np.asarray(i, dtype=np.int64)
+    q = np.asarray(q, dtype=np.int64)
+    a = np.abs(i)
+    b = np.abs(q)
+    quadrant = np.where(q < 0, np.where(i < 0, 2, 3), np.where(i < 0, 1, 0))
+    upper = np.where(quadrant % 2 == 0, b >= a, a >= b)
+    return 2 * quadrant + upper.astype(np.int64)
 
 
 def squared_terms(i, q):
@@ -273,7 +294,8 @@ def squared_terms(i, q):
 
 
 def lag_products(i, q):
-    """z[n] = y[n] conj(y[n-1]) and q[n] = p[n] p[n-1] for one element, z[0] = q[0] = 0"""
+    """z[n] = y[n] conj(y[n-1]), q[n] = p[n] p[n-1] and the turn term w[n] for one element, z[0] =
+    q[0] = w[0] = 0, and the power p[n]"""
     y_re, y_im, power = squared_terms(i, q)
     z_re = np.zeros(y_re.size, dtype=np.int64)
     z_im = np.zeros(y_re.size, dtype=np.int64)
@@ -281,7 +303,14 @@ def lag_products(i, q):
     z_re[1:] = y_re[1:] * y_re[:-1] + y_im[1:] * y_im[:-1]
     z_im[1:] = y_im[1:] * y_re[:-1] - y_re[1:] * y_im[:-1]
     energy[1:] = power[1:] * power[:-1]
-    return z_re, z_im, energy
+    # w[n] = +p[n] when x' turns by 1 to 3 eighths of a turn from x'[n-1], -p[n] by 5 to 7, else 0,
+    # and 0 when p[n-1] = 0
+    sector = octant(np.asarray(i, dtype=np.int64) >> ACQ_SHIFT, np.asarray(q, dtype=np.int64) >> ACQ_SHIFT)
+    step = (sector[1:] - sector[:-1]) & 7
+    direction = np.where((step >= 1) & (step <= 3), 1, np.where(step >= 5, -1, 0))
+    turn = np.zeros(y_re.size, dtype=np.int64)
+    turn[1:] = np.where(power[:-1] != 0, direction * power[1:], 0)
+    return z_re, z_im, energy, turn, power
 
 
 def sine_table():
@@ -328,25 +357,36 @@ class Acquisition:
         self.z_re = sum(p[0] for p in products)
         self.z_im = sum(p[1] for p in products)
         self.energy = sum(p[2] for p in products)
+        self.turn = sum(p[3] for p in products)
+        self.power = sum(p[4] for p in products)
         self.count = self.z_re.size
+
+    def block_sums(self, start, stop=None):
+        """block sums Zb (re, im), Eb, Wb and Pb of a search from write count `start`, whole blocks
+        up to `stop`; the lag register is clear at start"""
+        stop = self.count if stop is None else min(stop, self.count)
+        end = start + max(0, stop - start) // BLOCK_SAMPLES * BLOCK_SAMPLES
+        sums = []
+        for values in (self.z_re, self.z_im, self.energy, self.turn):
+            part = values[start:end].copy()
+            if part.size:
+                part[0] = 0
+            sums.append(part.reshape(-1, BLOCK_SAMPLES).sum(axis=1))
+        sums.append(self.power[start:end].reshape(-1, BLOCK_SAMPLES).sum(axis=1))
+        return sums
+
+    def coherent(self, start, stop=None):
+        """the block test of every whole block of a search from `start`"""
+        return block_coherent(*self.block_sums(start, stop), self.threshold)
 
     def search(self, start):
         """first detection at or after write count `start`; the lag register is clear at start"""
         if start >= self.count:
             return None
-        end = start + (self.count - start) // BLOCK_SAMPLES * BLOCK_SAMPLES
-        z_re = self.z_re[start:end].copy()
-        z_im = self.z_im[start:end].copy()
-        energy = self.energy[start:end].copy()
-        if z_re.size == 0:
+        block_re, block_im, block_energy, block_turn, block_power = self.block_sums(start)
+        if block_re.size == 0:
             return None
-        z_re[0] = 0
-        z_im[0] = 0
-        energy[0] = 0
-        block_re = z_re.reshape(-1, BLOCK_SAMPLES).sum(axis=1)
-        block_im = z_im.reshape(-1, BLOCK_SAMPLES).sum(axis=1)
-        block_energy = energy.reshape(-1, BLOCK_SAMPLES).sum(axis=1)
-        coherent = block_coherent(block_re, block_im, block_energy, self.threshold)
+        coherent = block_coherent(block_re, block_im, block_energy, block_turn, block_power, self.threshold)
         run = 0
         for block, flag in enumerate(coherent):
             run = run + 1 if flag else 0

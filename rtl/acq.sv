@@ -101,6 +101,27 @@ module acq (
     return total;
   endfunction
 
+  // eighth of a turn of x': quadrant from the signs, then the upper half of the quadrant when
+  // |Q'| >= |I'| in quadrants 0 and 2 or |I'| >= |Q'| in quadrants 1 and 3
+  logic [13:0] size_i;
+  logic [13:0] size_q;
+  logic [1:0] quadrant;
+  logic [2:0] octant_in;
+  logic [2:0] sample_octant;
+  assign size_i = reduced_re[13] ? 14'(-reduced_re) : 14'(reduced_re);
+  assign size_q = reduced_im[13] ? 14'(-reduced_im) : 14'(reduced_im);
+  assign quadrant = {reduced_im[13], reduced_re[13] ^ reduced_im[13]};
+  assign octant_in = {quadrant, quadrant[0] ? size_i >= size_q : size_q >= size_i};
+
+  // held from the sample's cycle to stage 3, since samples are at least three cycles apart
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_octant <= '0;
+    end else if (take) begin
+      sample_octant <= octant_in;
+    end
+  end
+
   // two stages, as the shared multiplier
   always_ff @(posedge clk) begin
     square_input <= square_operand[14] ? 15'(-square_operand) : 15'(square_operand);
@@ -122,6 +143,7 @@ module acq (
   assign power_sum = 29'(power_raw) + 29'd128;
   assign square_difference = $signed(29'(square_re)) - $signed(29'(square_value[26:0])) + 29'sd128;
   assign twice_cross = $signed(30'(square_value)) - $signed(30'(power_total)) + 30'sd128;
+  assign octant_step = sample_octant - previous_octant[element[3]];
 
   // the previous sample of each element: y, T p and whether p was nonzero
   logic signed [15:0] previous_re [4];
@@ -140,6 +162,10 @@ module acq (
   logic live_before;
   logic live_term;
   logic signed [16:0] lag_sum;
+  logic [2:0] previous_octant [4];
+  logic [2:0] octant_step;
+  logic turn_forward;
+  logic turn_backward;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,10 +183,13 @@ module acq (
       live_term <= 1'b0;
       lag_sum <= '0;
       previous_live <= '0;
+      turn_forward <= 1'b0;
+      turn_backward <= 1'b0;
       for (int index = 0; index < 4; index++) begin
         previous_re[index] <= '0;
         previous_im[index] <= '0;
         previous_weighted[index] <= '0;
+        previous_octant[index] <= '0;
       end
     end else if (clear) begin
       previous_live <= '0;
@@ -189,6 +218,10 @@ module acq (
         weighted_high <= previous_weighted[element[3]][22:8];
         weighted_low <= previous_weighted[element[3]][7:0];
         live_before <= previous_live[element[3]];
+        // x' turned by 1 to 3 or by 5 to 7 eighths of a turn since the element's previous sample
+        turn_forward <= octant_step != 3'd0 && !octant_step[2];
+        turn_backward <= octant_step[2] && octant_step != 3'd4;
+        previous_octant[element[3]] <= sample_octant;
       end
       if (stage[4]) begin
         if (twice_cross >>> 8 > 30'sd32767) begin
@@ -273,6 +306,52 @@ module acq (
   assign next_re = sum_re + 39'(lag_product);
   assign next_im = sum_im + 39'(lag_product);
 
+  // turn term w = +p, -p or 0 (0 when the element's previous p was 0), and the power p, summed over
+  // the block: 64 powers of up to 32,767 need 21 bits; the block before is kept for the pair test
+  logic signed [21:0] turn_term;
+  logic signed [21:0] sum_turn;
+  logic [20:0] sum_power;
+  logic signed [21:0] next_turn;
+  logic [20:0] next_power;
+  logic signed [21:0] turn_block;
+  logic [20:0] power_block;
+  logic signed [21:0] turn_before;
+  logic [20:0] power_before;
+
+  assign turn_term = !live_before ? 22'sd0 : turn_forward ? 22'(power) : turn_backward ? -22'(power) : 22'sd0;
+  assign next_turn = sum_turn + turn_term;
+  assign next_power = sum_power + 21'(power);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_turn <= '0;
+      sum_power <= '0;
+      turn_block <= '0;
+      power_block <= '0;
+      turn_before <= '0;
+      power_before <= '0;
+    end else if (clear) begin
+      sum_turn <= '0;
+      sum_power <= '0;
+      turn_block <= '0;
+      power_block <= '0;
+      turn_before <= '0;
+      power_before <= '0;
+    end else if (stage[4]) begin
+      if (block_end[4]) begin
+        turn_block <= next_turn;
+        power_block <= next_power;
+        turn_before <= turn_block;
+        power_before <= power_block;
+        sum_turn <= '0;
+        sum_power <= '0;
+      end else begin
+        sum_turn <= next_turn;
+        sum_power <= next_power;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_re <= '0;
@@ -320,11 +399,13 @@ module acq (
     end
   end
 
-  // coherence: 16 |Zb| >= T Eb and T Eb >= 256 T with |Zb| ~ max + min / 2, and -Zb within
-  // 63.4 degrees of the positive real axis (|im| <= 2 (-re)), then K blocks in a row
+  // coherence: 16 |Zb| >= T Eb and T Eb >= 256 T with |Zb| ~ max + min / 2, -Zb within
+  // 63.4 degrees of the positive real axis (|im| <= 2 (-re)), and 2 |Wb + Wb-1| <= Pb + Pb-1, then
+  // K blocks in a row
   // below Eb = 256, four rounding steps of q per lag product, Zb and Eb are mostly rounding
   // a steady tone squares to a steady turn and passes the first test at any T; the sector keeps
-  // those whose turn is not that of a preamble within 361 kHz of the carrier
+  // those whose turn is not that of a preamble within 361 kHz of the carrier, and the turn balance
+  // those that turn one way, where a preamble's two FSK tones turn either way about equally
   // max + min / 2 is the larger of re + im / 2 and im + re / 2
   logic [38:0] size_re;
   logic [38:0] size_im;
@@ -337,7 +418,12 @@ module acq (
   logic [3:0] blocks;
   logic [9:0] run_first;
   logic [9:0] block_first;
+  logic signed [22:0] pair_turn_sum;
+  logic [22:0] pair_turn;
+  logic [21:0] pair_power;
   logic coherent;
+
+  assign pair_turn_sum = 23'(turn_block) + 23'(turn_before);
 
   assign blocks = cfg_det_blocks == 4'd0 ? 4'd1 : cfg_det_blocks;
   assign block_first = end_index - 10'd15;
@@ -345,13 +431,16 @@ module acq (
   assign estimate_im = 40'(size_im) + 40'(size_re >> 1);
   assign coherent = block_live && block_energy >= {30'd0, cfg_det_threshold, 8'd0}
     && ({2'd0, estimate_re, 4'd0} >= block_energy || {2'd0, estimate_im, 4'd0} >= block_energy)
-    && block_re[38] && {1'b0, size_im} <= {size_re, 1'b0};
+    && block_re[38] && {1'b0, size_im} <= {size_re, 1'b0}
+    && {pair_turn, 1'b0} <= {2'd0, pair_power};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       size_re <= '0;
       size_im <= '0;
       size_ready <= 1'b0;
+      pair_turn <= '0;
+      pair_power <= '0;
       total_re <= '0;
       total_im <= '0;
       run <= '0;
@@ -372,6 +461,8 @@ module acq (
       if (block_ready) begin
         size_re <= block_re[38] ? 39'(-block_re) : 39'(block_re);
         size_im <= block_im[38] ? 39'(-block_im) : 39'(block_im);
+        pair_turn <= pair_turn_sum[22] ? 23'(-pair_turn_sum) : 23'(pair_turn_sum);
+        pair_power <= 22'(power_block) + 22'(power_before);
       end
       if (size_ready && searching) begin
         if (coherent) begin
