@@ -635,11 +635,6 @@ records. In short, for rsu_chip route 12 with rsu_fe route 6 (release 1.1):
 
 Open at the current commit, beyond release 1.1's list:
 
-- Acquisition on tones. A steady tone within about 361 kHz of either FSK tone, in band or folded
-  into it by the front end, passes the block test whenever its output lies above the energy floor,
-  and it is declared like a preamble (specification, acq). In the model a full-scale tone at the
-  IF + 2.8 MHz, folded to 272 kHz from the lower FSK tone, is declared, and so are tones of 60 LSB and
-  more at the IF plus or minus 1.0 MHz.
 - The ``noise_floor`` test covers one noise level (16 LSB), one SNR (14 dB), ``DET`` = 0x808, the
   default coefficients and the bench's one alignment. It polls ``STATUS`` outside the bursts only.
   Whether the ``acq`` before its repair declares noise within the test's 6 ms of noise depends on the
@@ -649,10 +644,12 @@ Open at the current commit, beyond release 1.1's list:
   described above, bit 2 of a partial sum in ``acq``'s squarer, which changes y or p by one LSB only
   where their rounding is crossed, and ``acq``'s ``total_im`` without its reset, which no output can
   show because the first coherent block of a run loads it. No test compares ``acq``'s squares.
-- The ``interferer`` test plays one tone (200 LSB at the IF + 2.6 MHz) at the bench's one
-  alignment. Blocks of the tone alone pass the whole block test about once in ten at 12 taps, and at
-  some alignments of the model two of them run into the first burst's preamble, which then trains on
-  them and reports a level up to a third lower.
+- The ``interferer`` and ``folded`` tests play one tone each (200 LSB at the IF + 2.6 MHz, 350 LSB
+  at the IF + 2.8 MHz) at the bench's one alignment, and bursts at least 20 dB above the tone's
+  output. Steady tones of other frequencies and levels are covered in the model only
+  (``model/check_model.py``, ``model/turn_balance.py``). The turn balance of the block test relies on
+  the preamble's alternating chips, so that a source whose chips do not alternate within 32 samples
+  is not acquired.
 - The chip bench's runs take up to 51 s in all, depending on the machine's load, against the 40 s at
   which the sign-off notes that gatesim and mutants slow down.
 - The kit's recommended rules. The sign-off's DRC runs the kit's TM2.bR (5 um beside a TopMetal2

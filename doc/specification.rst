@@ -442,39 +442,62 @@ smoothed transition, at most one pair in four, so three quarters of the sum keep
 bit pattern.
 
 Detection works on blocks of 16 time samples aligned to the write count at which the search
-started. For block b, Zb is the sum of z and Eb the sum of q over the block and all four elements.
-The block is coherent when
+started. For block b, Zb is the sum of z, Eb the sum of q, Wb the sum of the turn terms w and Pb
+the sum of p over the block and all four elements. The block is coherent when
 
 .. code-block:: text
 
-   16 |Zb| >= T Eb  and  T Eb >= 256 T  and  Eb > 0  and  |Im Zb| <= -2 Re Zb  and  Re Zb < 0,
+   16 |Zb| >= T Eb  and  T Eb >= 256 T  and  Eb > 0  and  |Im Zb| <= -2 Re Zb  and  Re Zb < 0
+   and  2 |Wb + Wb-1| <= Pb + Pb-1,
    with |Zb| taken as max(|re|, |im|) + (min(|re|, |im|) >> 1)
 
-where T is ``DET.threshold`` (default 8). The preamble is declared after K consecutive coherent blocks,
-K being ``DET.blocks`` (default 8, 128 samples or 16 bits). The lag register is cleared when the
-search starts, so z and q of the first sample are zero. Since the components of y are at least
--2^15, a component of z reaches 2^31 (y and its predecessor both at (-32768, -32768)), so Zb needs
-39 bits, T Eb 46 bits and Zacc, the sum of the K block values of Z, 42 bits.
+where T is ``DET.threshold`` (default 8), and Wb-1 and Pb-1 belong to the block before, which counts
+as zero for the first block of a search. The preamble is declared after K consecutive coherent
+blocks, K being ``DET.blocks`` (default 8, 128 samples or 16 bits). The lag register is cleared when
+the search starts, so z, q and w of the first sample are zero. Since the components of y are at
+least -2^15, a component of z reaches 2^31 (y and its predecessor both at (-32768, -32768)), so Zb
+needs 39 bits, T Eb 46 bits and Zacc, the sum of the K block values of Z, 42 bits. Wb and Pb need
+22 and 21 bits.
 
-The last two conditions put -Zb within 63.4 degrees of the positive real axis, which is the turn of
-a preamble within 361 kHz of the carrier. A steady tone squares to a steady turn, so all its lag
-products point one way and it meets the first condition at any T and any level. The sector turns
-away every tone whose square turns by more than 63.4 degrees from half a turn a sample. A tone at
-the IF + 2.6 MHz, folded to -1.5 MHz by the front end, points at about 97 degrees, and the model
-does not declare it at 200 LSB or at full scale over 8 LSB of noise, at 12 or 24 taps. A tone within about 361 kHz of either FSK tone, in band or folded into it, still passes the
-block test whenever its output lies above the energy floor, and such a tone is declared like a
-preamble.
+The turn term of a sample is w = p when x' has turned by one to three eighths of a turn since the
+element's previous sample, w = -p when it has turned by five to seven, and w = 0 otherwise or when
+the previous sample's p is 0. The eighth of a turn (octant, 0 to 7) of x' is twice its quadrant
+(0 to 3, from the signs of I' and Q'), plus 1 in the upper half of the quadrant, where |Q'| >= |I'|
+in quadrants 0 and 2 and |I'| >= |Q'| in quadrants 1 and 3.
+
+The conditions on Re Zb and Im Zb put -Zb within 63.4 degrees of the positive real axis, which is
+the turn of a preamble within 361 kHz of the carrier. A steady tone squares to a steady turn, so all
+its lag products point one way and it meets the first condition at any T and any level. The sector
+turns away every tone whose square turns by more than 63.4 degrees from half a turn a sample, for
+example a tone at the IF + 2.6 MHz, which the front end folds to -1.5 MHz and whose square points at
+about 97 degrees.
+
+A tone within about 361 kHz of either FSK tone, in band or folded into it by the front end, squares
+like a preamble and lies inside the sector. The last condition turns it away. Such a tone turns x'
+the same way by about a quarter turn every sample, so |Wb + Wb-1| comes close to Pb + Pb-1. Within
+361 kHz of the carrier both FSK tones turn x' by 1.3 to 2.7 eighths of a turn a sample, one forward
+and one backward, and the preamble's chips (FM0 of 1, 0, 1, 0) hold each tone for exactly half of
+every 32 samples. A single block of 16 samples can hold 12 samples of one tone and 4 of the other,
+so the condition takes the block and the one before. The first block of a burst holds its leading run
+of one tone and is often turned away, so that the K blocks then start one block later. With the
+front end's smoothing and noise, the ratio |Wb + Wb-1| / (Pb + Pb-1) is at most 0.35 in the model within a preamble after its first block (5 to 30 dB, offsets up to
+361 kHz, noise of 8 and 42 LSB at the ADC, 12 and 24 taps), against the limit of 0.5. Over 8 LSB of
+noise, steady tones from the IF - 8 MHz to the IF + 8 MHz in 50 kHz steps, at 30 to 511 LSB and
+4 ms each, are never declared at 12 or 24 taps. No block of a tone that the front end puts within
+361 kHz of an FSK tone in band passes the test, and at most 2.9% of the blocks of any other tone do,
+never eight in a row.
 
 The energy floor keeps the rounding of y and p out of the test. Where a block's Eb is below 256, an
 average q below 4 over its 64 products, most y and p are 0, 1 or 2, a single product already
-satisfies the first condition and independent noise is declared. With the floor and the sector,
-independent noise with a standard deviation of 2 to 100 LSB at the ADC passes the test at the
-default T in at most 0.2% of blocks in the model, and in at most 1.2% at a T of 6. Noise that is the
-same on all four elements looks like a source on the boresight and passes in at most 6.6% and 11.5%
-of blocks. None of these is declared in 125 ms at any of 15 levels. A burst at 5 dB over 8 LSB of
-noise (an IF amplitude of 10 LSB at the ADC) is decoded nearly as often as over 16 or 42 LSB (test
-cases' description, section Tolerances). A T of 0 removes the floor with the threshold.
-``model/noise_floor.py`` measures these rates.
+satisfies the first condition and independent noise is declared. With the floor, the sector and the
+turn balance, independent noise with a standard deviation of 2 to 100 LSB at the ADC passes the
+test at the default T in at most 0.2% of blocks in the model, and in at most 1.2% at a T of 6. Noise
+that is the same on all four elements looks like a source on the boresight and passes in at most
+6.2% and 10.8% of blocks. None of these is declared in 125 ms at any of 15 levels. A burst at 5 dB
+over 8 LSB of noise (an IF amplitude of 10 LSB at the ADC) is decoded nearly as often as over 16 or
+42 LSB (test cases' description, section Tolerances). A T of 0 removes the floor with the threshold.
+``model/noise_floor.py`` measures these rates, and ``model/turn_balance.py`` the ratios of the turn
+balance on preambles and tones.
 
 At the declaration the vectoring CORDIC takes Zacc and gives theta = 2w, the angle of -Zacc, as a
 16-bit binary angle (65,536 is one turn). The frequency word is f = theta >> 1 (62.5 Hz an LSB,

@@ -35,14 +35,7 @@ def noise_run(task):
         elements.append((i[INVALID:], q[INVALID:]))
     acquisition = model.Acquisition(elements, threshold=threshold)
     coherent = acquisition.coherent(0)
-    declarations = 0
-    position = 0
-    while True:
-        detection = acquisition.search(position)
-        if detection is None:
-            break
-        declarations += 1
-        position = detection.declared + 1
+    declarations = acquisition.declarations()
     return sigma, same, threshold, float(coherent.mean()), declarations
 
 

@@ -379,6 +379,17 @@ class Acquisition:
         """the block test of every whole block of a search from `start`"""
         return block_coherent(*self.block_sums(start, stop), self.threshold)
 
+    def declarations(self, start=0):
+        """number of declarations when the search restarts after each one"""
+        count = 0
+        position = start
+        while True:
+            detection = self.search(position)
+            if detection is None:
+                return count
+            count += 1
+            position = detection.declared + 1
+
     def search(self, start):
         """first detection at or after write count `start`; the lag register is clear at start"""
         if start >= self.count:
