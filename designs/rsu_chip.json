@@ -54,7 +54,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 30,
-    "plusargs": ["+test=workload", "+test=resets", "+test=windows", "+test=commands", "+test=table", "+test=queue", "+test=offsets", "+test=late_search,search_off", "+test=drain", "+test=recovery,interferer", "+test=replay,saturate,carrier", "+test=noise_floor"]
+    "plusargs": ["+test=workload", "+test=resets", "+test=windows", "+test=commands", "+test=table", "+test=queue", "+test=offsets", "+test=late_search,search_off", "+test=drain", "+test=recovery,interferer,folded", "+test=replay,saturate,carrier", "+test=noise_floor"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rsu_model.py",

@@ -1,3 +1,4 @@
+import multiprocessing
 import os
 import pathlib
 import sys
@@ -328,6 +329,74 @@ def check_full_scale_tone():
                              f"({declared} of {model.DECIMATION} decimation phases declare it)")
 
 
+# steady tones that the front end passes within 361 kHz of either FSK tone
+
+STEADY_LEVELS = (60.0, 200.0, 350.0, 511.0)
+STEADY_MILLISECONDS = 1.0
+STEADY_NOISE_SIGMA = 8.0
+# Offsets from the IF on a 50 kHz grid that covers 361 kHz about either FSK tone, in band (0.663 to
+# 1.385 MHz) and folded (2.711 to 3.433 MHz). Above 3.2 MHz a full-scale tone leaves no more blocks
+# above the energy floor than the noise alone, so the folded grid ends there.
+IN_BAND_OFFSETS = np.arange(0.65e6, 1.40e6 + 1.0, 50e3)
+FOLDED_OFFSETS = np.arange(2.70e6, 3.20e6 + 1.0, 50e3)
+FOLDED_PHASE_LEVELS = (350.0, 511.0)
+STEADY_JOBS = 2
+
+
+def tone_declarations(task):
+    """for 12 and 24 taps: decimation phases that declare the tone, and the largest share of coherent
+    blocks at any of them"""
+    offset, level, phases, seed = task
+    length = int(STEADY_MILLISECONDS * 1e-3 * model.ADC_RATE)
+    adc = gen_cases.synthesize([], length, seed, STEADY_NOISE_SIGMA, tone=(offset, level))
+    results = []
+    for taps in (12, 24):
+        declared = 0
+        largest = 0.0
+        for phase in phases:
+            elements = tone_elements(adc, taps, phase)
+            acquisition = model.Acquisition(elements)
+            declared += acquisition.search(2 * phase) is not None
+            largest = max(largest, block_shares(acquisition, model.DEFAULT_THRESHOLD, acquisition.count)[0])
+        results.append((declared, largest))
+    return results
+
+
+def check_steady_tones():
+    tasks = []
+    for band, offsets in (("in band", IN_BAND_OFFSETS), ("folded", FOLDED_OFFSETS)):
+        for offset in np.concatenate((offsets, -offsets)):
+            tasks += [(band, float(offset), level, (0,)) for level in STEADY_LEVELS]
+    tasks += [("phases", gen_cases.FOLDED[0], level, tuple(range(model.DECIMATION))) for level in FOLDED_PHASE_LEVELS]
+    with multiprocessing.Pool(STEADY_JOBS) as pool:
+        results = pool.map(tone_declarations, [task[1:] + (seed,) for seed, task in enumerate(tasks, start=41)])
+
+    grid = " or ".join(f"{offsets[0] / 1e6:.2f} to {offsets[-1] / 1e6:.2f}"
+                       for offsets in (IN_BAND_OFFSETS, FOLDED_OFFSETS))
+    levels = " and ".join(f"{level:g}" for level in FOLDED_PHASE_LEVELS)
+    for column, taps in enumerate((12, 24)):
+        outcomes = [(task, result[column]) for task, result in zip(tasks, results)]
+        for band in ("in band", "folded"):
+            rows = [(task, outcome) for task, outcome in outcomes if task[0] == band]
+            counts = ", ".join(f"{level:g} LSB {sum(o[0] for t, o in rows if t[2] == level)}"
+                               for level in STEADY_LEVELS)
+            declared = sorted(abs(t[1]) for t, o in rows if o[0])
+            where = f" (offsets of {declared[0] / 1e6:.2f} to {declared[-1] / 1e6:.2f} MHz)" if declared else ""
+            largest = max(o[1] for t, o in rows)
+            print(f"steady tones {band} at {taps} taps, {len(rows) // len(STEADY_LEVELS)} offsets, declared at "
+                  f"{counts}{where}; blocks coherent at most {100 * largest:.1f}%")
+
+        grid_outcomes = [o for t, o in outcomes if t[0] != "phases"]
+        declared = sum(o[0] for o in grid_outcomes)
+        check(declared == 0, f"no steady tone at the IF plus or minus {grid} MHz declared in "
+                             f"{STEADY_MILLISECONDS:g} ms at {taps} taps ({declared} of {len(grid_outcomes)} "
+                             f"declared)")
+        declared = sum(o[0] for t, o in outcomes if t[0] == "phases")
+        check(declared == 0, f"tone at the IF + {gen_cases.FOLDED[0] / 1e6:g} MHz at {levels} LSB not declared at "
+                             f"{taps} taps ({declared} of {model.DECIMATION * len(FOLDED_PHASE_LEVELS)} decimation "
+                             f"phases and levels declare it)")
+
+
 def main():
     check_front_end()
     check_widths()
@@ -337,6 +406,7 @@ def main():
     check_late_declaration()
     check_interferer()
     check_full_scale_tone()
+    check_steady_tones()
     if failures:
         print(f"{len(failures)} checks failed")
         sys.exit(1)

@@ -128,6 +128,13 @@ INTERFERER = (2.6e6, 200.0)
 INTERFERER_NOISE_SIGMA = 8.0
 INTERFERER_LEAD_IN = 49152
 
+# A steady tone at the IF + 2.8 MHz, which the front end folds to -1.296 MHz, 272 kHz from the lower FSK
+# tone, so its square turns like that of a preamble. The bursts stay at 125 LSB or below, so that tone,
+# burst and noise together stay inside the ADC range.
+FOLDED = (2.8e6, 350.0)
+FOLDED_NOISE_SIGMA = 8.0
+FOLDED_LEAD_IN = 49152
+
 # The bench commits the loaded set at least 30 us (983 ADC cycles) before the burst. That set
 # spreads a chip over ten outputs, and the model decodes the burst only when its first sample
 # enters the decimator at count 1 or 2, which the lead-in gives at the bench's alignment.
@@ -528,6 +535,20 @@ def scenario_interferer(generator):
     return bursts, gaps, model.DEFAULT_THRESHOLD
 
 
+def scenario_folded(generator):
+    bursts = []
+    gaps = []
+    for number in range(8):
+        identifier = int(generator.integers(1, 1 << 32))
+        length = int(generator.integers(4, 17))
+        angles = generator.uniform(0, 2 * np.pi, 3)
+        amplitudes = generator.uniform(105.0, 125.0, model.ELEMENTS)
+        bursts.append(Burst(random_payload(generator, length, identifier), generator.uniform(-232e3, 232e3),
+                            angles, None, amplitudes=amplitudes))
+        gaps.append(int(generator.integers(600, 9001)))
+    return bursts, gaps, model.DEFAULT_THRESHOLD
+
+
 def scenario_saturate(generator):
     identifier = int(generator.integers(1, 1 << 32))
     length = int(generator.integers(4, 13))
@@ -603,6 +624,17 @@ def corner_check(name, adc, bursts, taps, half, threshold):
           f"{corners}; frequency word {frames[0][1]}")
 
 
+def unclipped_check(name, adc, bursts, taps, half, threshold):
+    """no ADC sample of the case at either end of the 10-bit range"""
+    low = -(1 << (model.ADC_BITS - 1))
+    high = (1 << (model.ADC_BITS - 1)) - 1
+    clipped = sum(int(np.count_nonzero((samples <= low) | (samples >= high))) for samples in adc)
+    if clipped:
+        raise SystemExit(f"{name}: {clipped} ADC samples clip at the ends of the 10-bit range")
+    peak = max(int(np.abs(samples).max()) for samples in adc)
+    print(f"chip {name}: largest ADC sample {peak} LSB, none clipped")
+
+
 class Scenario:
     def __init__(self, name, builder, seed, sigma=NOISE_SIGMA, same=False, lead_in=LEAD_IN,
                  gain_spread=GAIN_SPREAD_DB, tone=None, coefficients=None, counts=None, check=None):
@@ -632,6 +664,8 @@ SCENARIOS = (
              tone=INTERFERER),
     Scenario("saturate", scenario_saturate, 109, sigma=SATURATE_NOISE_SIGMA, lead_in=SATURATE_LEAD_IN,
              coefficients=gen_coef.band_pass, counts=SATURATE_COUNTS, check=corner_check),
+    Scenario("folded", scenario_folded, 114, sigma=FOLDED_NOISE_SIGMA, lead_in=FOLDED_LEAD_IN, tone=FOLDED,
+             check=unclipped_check),
 )
 
 
