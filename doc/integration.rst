@@ -649,7 +649,11 @@ Open at the current commit, beyond release 1.1's list:
   output. Steady tones of other frequencies and levels are covered in the model only
   (``model/check_model.py``, ``model/turn_balance.py``). The turn balance of the block test relies on
   the preamble's alternating chips, so that a source whose chips do not alternate within 32 samples
-  is not acquired.
+  is not acquired. The ``folded`` case uses seed 114, because at five of the eight seeds from 111 to
+  118 one burst's angle spreads over the alignments by more than the generator's share of the
+  angle limit (test cases' description, section Chip).
+- In a bench run of several tests, the report checker's printed report count carries over from the
+  tests before (the run ``recovery,interferer,folded`` prints "test folded: reports 16, CRC good 8").
 - The chip bench's runs take up to 51 s in all, depending on the machine's load, against the 40 s at
   which the sign-off notes that gatesim and mutants slow down.
 - The kit's recommended rules. The sign-off's DRC runs the kit's TM2.bR (5 um beside a TopMetal2

@@ -484,7 +484,7 @@ front end's smoothing and noise, the ratio |Wb + Wb-1| / (Pb + Pb-1) is at most 
 361 kHz, noise of 8 and 42 LSB at the ADC, 12 and 24 taps), against the limit of 0.5. Over 8 LSB of
 noise, steady tones from the IF - 8 MHz to the IF + 8 MHz in 50 kHz steps, at 30 to 511 LSB and
 4 ms each, are never declared at 12 or 24 taps. No block of a tone that the front end puts within
-361 kHz of an FSK tone in band passes the test, and at most 2.9% of the blocks of any other tone do,
+361 kHz of an FSK tone in band passes the test, and at most 2.8% of the blocks of any other tone do,
 never eight in a row.
 
 The energy floor keeps the rounding of y and p out of the test. Where a block's Eb is below 256, an
