@@ -104,7 +104,11 @@ source $::env(CHIP_FLOW)/clock_hang.tcl
 # delay chain that drives front ends alone loses its first buffer when their
 # latest register, with 0.1 ns added for the views, lies within 0.05 ns of
 # the limit, and when their earliest sink, less the buffer's delay, stays
-# above the earliest sink of the rest of the domain.
+# above the earliest sink of the rest of the domain. Two chains can feed the
+# same front ends in series, so each buffer taken back lowers its sinks before
+# the next chain is judged; on rsu_chip route 19's first ECO both buffers
+# ahead of u_fe2 and u_fe3 were taken back on the same figures, 0.249 ns in
+# all, and the domain's skew came to 0.630 ns.
 proc front_end_pins {net} {
   set pins {}
   if {$net eq "NULL"} {
@@ -185,6 +189,16 @@ if {$round eq "func"} {
       odb::dbNet_destroy $inner
       incr taken
       set verdict "taken back"
+
+      # chains judged later see these sinks without the buffer
+      set sinks [lmap sink $sinks {
+        lassign $sink name kind domain arrival
+        if {$name in $names} {
+          list $name $kind $domain [expr {$arrival - $delay}]
+        } else {
+          set sink
+        }
+      }]
     }
     puts [format "eco: %s (%.3f ns) ahead of %s, from %.3f to %.3f ns with the views' allowance, rest of the domain from %.3f ns: %s" \
       $head_name $delay [join $names {, }] $low $high $rest_low $verdict]
