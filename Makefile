@@ -3,7 +3,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 .PHONY: help ci ci-early-chip signoff model cases bench bench-fe bench-chip mutants early scan-shift reset-x \
-  check-selftests
+  check-selftests mutant-proof
 
 help:
 	@echo "make ci          what CI runs: model and own-check self-tests, benches, rsu_fe through placement, early sign-off"
@@ -60,6 +60,10 @@ scan-shift:
 
 reset-x:
 	tests/reset_x/run.sh
+
+# unbounded proof for a mutant that the sign-off leaves undecided
+mutant-proof:
+	tests/mutant_proof/run.sh
 
 # own checks on test inputs that break and keep their rules
 check-selftests:
