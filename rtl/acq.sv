@@ -143,7 +143,6 @@ module acq (
   assign power_sum = 29'(power_raw) + 29'd128;
   assign square_difference = $signed(29'(square_re)) - $signed(29'(square_value[26:0])) + 29'sd128;
   assign twice_cross = $signed(30'(square_value)) - $signed(30'(power_total)) + 30'sd128;
-  assign octant_step = sample_octant - previous_octant[element[3]];
 
   // the previous sample of each element: y, T p and whether p was nonzero
   logic signed [15:0] previous_re [4];
@@ -166,6 +165,8 @@ module acq (
   logic [2:0] octant_step;
   logic turn_forward;
   logic turn_backward;
+
+  assign octant_step = sample_octant - previous_octant[element[3]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
