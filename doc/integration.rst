@@ -642,8 +642,12 @@ Open at the current commit, beyond release 1.1's list:
 - Mutants at the top, on the RTL of this commit: the default draw catches 25 of 30 (bar 85%). The
   survivors are the queue's ``drop``, the ``ABORTED`` saturation and the trellis metric's bit 0
   described above, bit 2 of a partial sum in ``acq``'s squarer, which changes y or p by one LSB only
-  where their rounding is crossed, and ``acq``'s ``total_im`` without its reset, which no output can
-  show because the first coherent block of a run loads it. No test compares ``acq``'s squares.
+  where their rounding is crossed, and bit 4 of ``host_rx``'s ``clear_count`` inverted in every
+  cycle. The last changes no output of ``host_rx``: the counter still reaches 0 on the 32nd edge of
+  the link reset, and ``tests/mutant_proof/run.sh`` proves the two equal, unbounded, where the
+  sign-off's own proof stops at its time limit. ``acq``'s ``total_im`` without its reset, a survivor
+  at the RTL before the turn balance, is now proved equivalent by the sign-off. No test compares
+  ``acq``'s squares.
 - The ``interferer`` and ``folded`` tests play one tone each (200 LSB at the IF + 2.6 MHz, 350 LSB
   at the IF + 2.8 MHz) at the bench's one alignment, and bursts at least 20 dB above the tone's
   output. Steady tones of other frequencies and levels are covered in the model only

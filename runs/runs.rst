@@ -479,3 +479,16 @@ specification's uncertainty; hold before the clock tree is shown for reference o
      - clean (coverage windows pass)
      - 702,211
      - ``rsu_chip_route_18.rst``
+   * - chip route 19
+     - rsu_chip
+     - ECO at 0b17868 and 6718233 on rsu_fe route 7, the block test's turn balance; stopped twice
+       in the ECO: the front-end delay rule took back two buffers in series (core_clk skew
+       0.630 ns), then Icarus refused the RTL's forward reference (fixed in 821e013, a new
+       synthesis); no final database
+     - +0.447 (ECO func)
+     - 0.000
+     - +0.011 (fast, ECO func)
+     - 0
+     - detailed route 0
+     - not read
+     - ``rsu_chip_route_19.rst``
