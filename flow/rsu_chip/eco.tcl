@@ -95,6 +95,85 @@ foreach corner {slow fast} {
 source $::env(CHIP_FLOW)/clock_arrivals.tcl
 source $::env(CHIP_FLOW)/clock_hang.tcl
 
+# scan segments that end on a synchronizer's first stage
+# The stitch in placement takes a flip-flop fed from a front end's output for
+# an ordinary one. On rsu_chip route 20 chain 3's core_clk segment ended on the
+# first stage that takes u_fe1's write count bit 8, whose output then fed the
+# host_clk lockup latch beside its second stage, and sign-off's crossing check
+# failed it. Such an end trades places in the chain with the flip-flop ahead
+# of it: that one's output goes to the latch, and the first stage's output to
+# its scan input.
+proc eco_buffer {inst} {
+  string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+proc eco_driver {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![eco_buffer [$driver getInst]]} {
+      return $driver
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc eco_first_stage {inst} {
+  set driver [eco_driver [$inst findITerm D]]
+  if {$driver eq "NULL"} {
+    return 1
+  }
+  set master [[$driver getInst] getMaster]
+  expr {[$master isBlock] || [string match PAD* [$master getType]]}
+}
+
+if {$round eq "func"} {
+  set swapped 0
+  foreach latch [$block getInsts] {
+    if {![string match scan_lockup_* [$latch getName]]} {
+      continue
+    }
+    set tail [$latch findITerm D]
+    set driver NULL
+    while {$tail ne "NULL" && [$tail getNet] ne "NULL"} {
+      set driver [[$tail getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![eco_buffer [$driver getInst]]} {
+        break
+      }
+      set tail [[$driver getInst] findITerm A]
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set last [$driver getInst]
+    if {[$last findITerm SCD] eq "NULL" || ![eco_first_stage $last]} {
+      continue
+    }
+    set before [[[$last findITerm SCD] getNet] getFirstOutput]
+    if {$before eq "NULL" || [[$before getInst] findITerm SCD] eq "NULL" || [eco_first_stage [$before getInst]]} {
+      utl::error FLW 963 "Scan segment end [$last getName] has no flip-flop ahead of it to trade places with."
+    }
+    set previous [$before getInst]
+    set previous_in [[$previous findITerm SCD] getNet]
+    set last_out [[$last findITerm Q] getNet]
+    set previous_out [[$previous findITerm Q] getNet]
+    foreach {iterm net} [list [$last findITerm SCD] $previous_in [$previous findITerm SCD] $last_out $tail $previous_out] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts "eco: scan segment end [$last getName] traded with [$previous getName] ahead of [$latch getName]"
+    incr swapped
+  }
+  puts "eco: $swapped scan segment ends traded"
+  if {$swapped} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner [file rootname $::env(CHIP_SPEF)]_$corner.spef
+    }
+  }
+}
+
 # front-end branches taken back
 # The front ends' timing views give their clock latency from an extraction at
 # nominal capacitance, which lies 0.07 to 0.09 ns below the flat figures at
@@ -103,12 +182,15 @@ source $::env(CHIP_FLOW)/clock_hang.tcl
 # insertion limit at 3.5 ns. In the first functional round a balancing
 # delay chain that drives front ends alone loses its first buffer when their
 # latest register, with 0.1 ns added for the views, lies within 0.05 ns of
-# the limit, and when their earliest sink, less the buffer's delay, stays
-# above the earliest sink of the rest of the domain. Two chains can feed the
-# same front ends in series, so each buffer taken back lowers its sinks before
-# the next chain is judged; on rsu_chip route 19's first ECO both buffers
-# ahead of u_fe2 and u_fe3 were taken back on the same figures, 0.249 ns in
-# all, and the domain's skew came to 0.630 ns.
+# the limit, and when the domain's spread without the buffer stays within
+# 0.55 ns, 0.05 ns under the skew target. Chains ahead of more front ends are
+# judged first, and each buffer taken back lowers its sinks before the next
+# chain is judged. On rsu_chip route 19's first ECO both buffers in series
+# ahead of u_fe2 and u_fe3 were taken back on the same figures, and the
+# domain's skew came to 0.630 ns. On route 20 the rule kept the chain ahead of
+# all four front ends, because it would have lowered their earliest sink
+# below the rest of the domain, and u_fe0's latest register came to 3.515 ns
+# flat.
 proc front_end_pins {net} {
   set pins {}
   if {$net eq "NULL"} {
@@ -139,8 +221,12 @@ proc front_end_pins {net} {
 
 if {$round eq "func"} {
   set view_allowance 0.1
+  set skew_budget 0.55
   set sinks [clock_sinks slow]
   set taken 0
+
+  # chain heads, those ahead of more front-end pins first
+  set chains {}
   foreach head [$block getInsts] {
     set head_name [$head getName]
     if {![regexp {^clock_delay_\d+_\d+$} $head_name]} {
@@ -156,14 +242,25 @@ if {$round eq "func"} {
     if {$pins eq "mixed" || ![llength $pins]} {
       continue
     }
-    set names [lmap iterm $pins {iterm_name $iterm}]
+    lappend chains [list $head $feed $inner [lmap iterm $pins {iterm_name $iterm}]]
+  }
+  set chains [lsort -decreasing -command {apply {{a b} {
+    expr {[llength [lindex $a 3]] - [llength [lindex $b 3]]}
+  }}} $chains]
+
+  foreach chain $chains {
+    lassign $chain head feed inner names
+    set head_name [$head getName]
     set domains {}
     foreach name $names {
       lappend domains {*}[lmap clock [get_property [get_pins $name] clocks] {get_name $clock}]
     }
+    set delay [expr {[pin_arrival $head_name/X] - [pin_arrival $head_name/A]}]
     set high -1e9
     set low 1e9
     set rest_low 1e9
+    set after_high -1e9
+    set after_low 1e9
     foreach sink $sinks {
       lassign $sink name kind domain arrival
       if {$kind eq "block"} {
@@ -172,13 +269,17 @@ if {$round eq "func"} {
       if {$name in $names} {
         set high [expr {max($high, $arrival)}]
         set low [expr {min($low, $arrival)}]
+        set arrival [expr {$arrival - $delay}]
       } elseif {$domain in $domains} {
         set rest_low [expr {min($rest_low, $arrival)}]
+      } else {
+        continue
       }
+      set after_high [expr {max($after_high, $arrival)}]
+      set after_low [expr {min($after_low, $arrival)}]
     }
-    set delay [expr {[pin_arrival $head_name/X] - [pin_arrival $head_name/A]}]
     set verdict kept
-    if {$high > 3.45 && $low - $delay >= $rest_low} {
+    if {$high > 3.45 && $after_high - $after_low <= $skew_budget} {
       foreach load [$inner getITerms] {
         if {[$load isInputSignal]} {
           $load disconnect
@@ -200,8 +301,8 @@ if {$round eq "func"} {
         }
       }]
     }
-    puts [format "eco: %s (%.3f ns) ahead of %s, from %.3f to %.3f ns with the views' allowance, rest of the domain from %.3f ns: %s" \
-      $head_name $delay [join $names {, }] $low $high $rest_low $verdict]
+    puts [format "eco: %s (%.3f ns) ahead of %s, from %.3f to %.3f ns with the views' allowance, rest of the domain from %.3f ns, domain %.3f to %.3f ns without it: %s" \
+      $head_name $delay [join $names {, }] $low $high $rest_low $after_low $after_high $verdict]
   }
   puts "eco: $taken front-end delay buffers taken back"
   if {$taken} {
