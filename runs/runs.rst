@@ -492,3 +492,16 @@ specification's uncertainty; hold before the clock tree is shown for reference o
      - detailed route 0
      - not read
      - ``rsu_chip_route_19.rst``
+   * - chip route 20
+     - rsu_chip
+     - GDS at 821e013 on rsu_fe route 7, the block test's turn balance; SIGNOFF FAIL, recorded:
+       crossings (a scan segment ends on the first stage that takes u_fe1's write count bit 8),
+       with routing (tool row) and mutants open; flat core_clk insertion 3.515 ns against 3.5 ns
+       (skew 0.522 ns), both mended in the ECO at dd90b8c
+     - +0.4651
+     - 0.000
+     - +0.0505
+     - 0
+     - clean (coverage windows pass)
+     - 729,383
+     - ``rsu_chip_route_20.rst``

@@ -8,21 +8,26 @@ reports to a host over a nibble link. It is built in IHP SG13G2 at a 118 MHz cor
 chip: the top `rsu_chip` with the pad ring and three SRAMs, and four copies of the hardened front end
 `rsu_fe`, each with its snapshot SRAM.
 
-![rsu_chip final layout, rsu_chip route 18](runs/rsu_chip_route_18.png)
+![rsu_chip final layout, rsu_chip route 20](runs/rsu_chip_route_20.png)
 
-The chip is not signed off. rsu_chip route 18, the layout of this commit's RTL built by the make
-targets on rsu_fe route 7, gives SIGNOFF OPEN with 28 checks passing: every failed item stands on
-a pending row of `signoff/pending`, the routing tool row and the top's mutants (25 of 30). rsu_fe
-gives SIGNOFF PASS at this commit. Route 18 meets the clock targets at both corners and in both
-modes, checked flat on the sign-off's parasitics (core_clk 2.982 to 3.443 ns with 0.460 ns of skew
-at the slow corner, scan_clk 0.548 ns of skew in `shift`). Its core ring's two rings are 11 um
-wide and 5 um apart, the kit's recommended space beside wide TopMetal2 lines (TM2.bR); route 17's
-12 um rings 3 um apart broke it on both horizontal sides. The sign-off's DRC runs the kit's form of
-that rule, which gives no marker between two wide lines, so the own check
-`flow/checks/wide_space.sh` stands in for it. The picture and the table below are of route 18 (run
-record rsu_chip route 18).
+The chip is not signed off. rsu_chip route 20 is the last finished layout: the RTL of this commit
+with the flow of 821e013, built by the make targets on rsu_fe route 7. It gives SIGNOFF FAIL with
+27 checks passing. Beside route 18's two open items (the routing tool row and the top's mutants,
+25 of 30), two more miss. Sign-off's crossing check fails, because chain 3's core_clk scan segment
+ends on the synchronizer's first stage that takes u_fe1's write count bit 8. The own clock check
+finds core_clk's insertion at 3.515 ns at the slow corner against 3.5 ns, at u_fe0's
+`snap.ram_read_enable`. All four stand on pending rows. The flow at this commit mends the two new
+misses in the ECO's first functional round (dd90b8c): the segment end trades places with the synchronizer's second
+stage, and the delay buffer ahead of all four front ends is taken back. rsu_chip route 21 runs
+that ECO on route 20's routed database and had not finished when this commit was made. The RTL of
+this commit and of route 20 are the same. rsu_fe gives SIGNOFF PASS (run at a76ad3a, the block
+unchanged since). The core ring
+keeps the kit's recommended space beside wide TopMetal2 lines (TM2.bR), which the own check
+`flow/checks/wide_space.sh` measures because the sign-off's DRC runs the kit's form of that rule,
+which gives no marker between two wide lines. The picture and the table below are of route 20 (run
+record rsu_chip route 20).
 
-The top's RTL carries ten repairs since route 13, each with a run of the chip bench that failed
+The top's RTL carries eleven repairs since route 13, each with a run of the chip bench that failed
 before it: a host-link `RESET` acts while a command is unanswered, so a host can always bring the
 link back (`recovery`); pass 2 is decoded from its first chip (`late_search`); the front ends stop
 only after the search has confirmed a stop without a declaration (`drain`); the replay figures count
@@ -32,16 +37,21 @@ rounding of a weak noise floor for coherence, and `demod` needs eight decoded bi
 (`noise_floor`, route 16); `acq`'s block test turns away a steady tone whose square does not turn as
 a preamble's within 361 kHz does (`interferer`), its lag product no longer wraps when the previous
 square is (-32768, -32768) (`saturate`), and its block sums have the 39 bits that such squares need
-(`carrier`, route 17). The ECO's first functional round can take back a clock delay buffer ahead of
-front ends by a rule in the flow (`flow/rsu_chip/eco.tcl`; on route 18 it took none), and no ECO
-patch or metal change stands beside the flow: every result comes from `make`.
+(`carrier`, route 17); and the block test needs the turns of the unsquared samples to balance over
+two blocks, so that a steady tone that the front end puts within 361 kHz of either FSK tone is no
+longer declared like a preamble (`folded`, route 20). The ECO's first functional round can take
+back a clock delay buffer ahead of front ends by a rule in the flow (`flow/rsu_chip/eco.tcl`). On
+route 20 it took back one of two in series ahead of u_fe2 and u_fe3, and each buffer taken back
+now lowers its sinks before the next is judged, since route 19 lost both and missed the skew
+target. No ECO patch or metal change stands beside the flow: every result comes from `make`.
 
 Release 1.1 (the release note in doc/) is one `make signoff` from a clean checkout of commit 8f860bb
 in an empty build folder, which built rsu_fe route 6 and rsu_chip route 12 with SIGNOFF OPEN at the
 top and missed the clock targets. Release 1.2, which rebuilds the clock trees of both levels to the
 specification's insertion budget (run records rsu_fe route 7, rsu_chip tree 1 and rsu_chip route 13
-to route 18), is not tagged yet. Route 18 meets the clock targets and TM2.bR, and the release waits
-for one `make signoff` from a clean checkout. Release 1.0
+to route 20), is not tagged yet. Route 18 met the clock targets and TM2.bR at the RTL before the
+turn balance. The release waits for a layout of this RTL that meets them and for one
+`make signoff` from a clean checkout. Release 1.0
 was rsu_chip route 7 from commit ecfb5b2. `runs/runs.rst` lists every run with its record.
 
 RTL freeze is declared at the commit that adds this sentence. The outline is a square die of
@@ -57,25 +67,25 @@ met that path without an RTL change, after repair on fresh global routes, so the
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off, rsu_fe | SIGNOFF PASS, both modes | SIGNOFF PASS, 30 checks, setup and hold as rsu_fe route 7's recorded row (built again in an empty build folder) | rsu_fe route 7 | 3502c17 |
-| sign-off, rsu_chip | SIGNOFF PASS, both modes | SIGNOFF OPEN, 28 checks pass (DRC with the coverage windows, LVS, antenna, IR, gatesim, equivalence, clocks, crossings); open: routing (tool row) and mutants (25 of 30), both on pending rows; figures recorded in `runs/signoff.csv` | rsu_chip route 18 | 3502c17 |
-| setup at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | rsu_fe +0.530 ns; rsu_chip +0.1971 ns routed and extracted | rsu_chip route 18 | 3502c17 |
-| hold at slow and fast | >= 0 | rsu_fe +0.042 ns; rsu_chip +0.0506 ns | rsu_chip route 18 | 3502c17 |
-| constraints by mode, uncertainty, port budgets, drivers, loads | locked limits | sdc, constrained and exceptions pass at both levels | rsu_chip route 18 | 3502c17 |
-| clock-domain crossings | every crossing through a listed scheme | every crossing passes at both levels | rsu_chip route 18 | 3502c17 |
+| sign-off, rsu_fe | SIGNOFF PASS, both modes | SIGNOFF PASS, 29 checks, recorded (setup and hold as rsu_fe route 7's row) | rsu_fe route 7 | a76ad3a |
+| sign-off, rsu_chip | SIGNOFF PASS, both modes | SIGNOFF FAIL, 27 checks pass (DRC with the coverage windows, LVS, antenna, IR, gatesim, equivalence, clocks); failed: crossings (a scan segment ends on a synchronizer's first stage); open: routing (tool row) and mutants (25 of 30); all three on pending rows; figures recorded in `runs/signoff.csv` | rsu_chip route 20 | 821e013 |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 3% uncertainty | WNS >= 0 | rsu_fe +0.530 ns; rsu_chip +0.4651 ns routed and extracted | rsu_chip route 20 | 821e013 |
+| hold at slow and fast | >= 0 | rsu_fe +0.042 ns; rsu_chip +0.0505 ns | rsu_chip route 20 | 821e013 |
+| constraints by mode, uncertainty, port budgets, drivers, loads | locked limits | sdc, constrained and exceptions pass at both levels | rsu_chip route 20 | 821e013 |
+| clock-domain crossings | every crossing through a listed scheme | rsu_fe passes; rsu_chip fails one: the first stage that takes u_fe1's write count bit 8 also feeds a scan lockup latch (pending row; the ECO at dd90b8c mends it, not laid out yet) | rsu_chip route 20 | 821e013 |
 | front-end output rate | <= 8 ADC cycles per output | 8 | rsu_fe bench, workload run | 4a93415 |
-| replay throughput | <= 3.0 core cycles per element sample | 3.0 | rsu_chip bench, workload run | 3502c17 |
-| standard cells | about 32,000 | 72,659 logic cells (4 x 10,463 + 30,807 at the top), `FIR_TAPS` = 12 | sign-off's size check, rsu_chip route 18 | 3502c17 |
-| core utilization | 53% flat, at RTL freeze | 52.61%, final databases (route 17: 52.60%) | `make check-utilization`, rsu_chip route 18 | 3502c17 |
-| static IR drop | 3% per rail, 1.0% in rsu_fe | rsu_fe 0.031% (0.369 mV on VDD); rsu_chip 0.243% (2.91 mV on VDD) at the frozen die's 4 source points a rail | sign-off's ir check, rsu_chip route 18 | 3502c17 |
-| current density | DC limits of the technology LEF | rsu_fe 8.92%, rsu_chip 52.52% of the limit at most (a Metal1 rail on VSS at (1355.0, 2494.8) um, under the clock pads; the worst VDD rail, 46.16%, is at (1467.4, 2491.0) um; the 11 um rings 2.94% at most) | `make check-current`, rsu_chip route 18 | 3502c17 |
-| skew 0.6 ns, insertion 3.5 ns | per domain, SRAM pins included | met at both corners and in both modes: slow core_clk 2.982 to 3.443 ns (skew 0.460 ns), scan_clk 2.894 to 3.443 ns (0.548 ns) in `shift`, adc_clk 3.184 and 0.514 ns, host_clk 2.974 and 0.251 ns; fast 1.534 ns and 0.285 ns at most (route 15 missed at the slow corner: core_clk 3.939 ns, 0.704 ns) | `make check-clocks`, rsu_chip route 18 | 3502c17 |
-| hold buffers | under 8% of cell area | rsu_fe 1.07%, rsu_chip 0.84% | `make check-hold`, rsu_chip route 18 | 3502c17 |
-| idle power | at most 15% of full load | 12.64%: idle 5.135 mW, full load 40.631 mW (clock trees 76.3% of idle and 51.1% of load), one burst period of the sustained workload, typical parasitics of sign-off (route 17: 12.61%) | `make check-power`, rsu_chip route 18 | 3502c17 |
-| scan | four chains on host pads | four chains flushed on the routed netlist (10,906 flip-flops), rsu_fe's chain on its routed netlist (1,401) | `tests/scan_shift/run.sh`, rsu_chip route 18 | 3502c17 |
-| signal and supply layers | Metal1 to Metal5, grid on TopMetal1/2 | rsu_fe routed within them; rsu_chip no routed signal wire above Metal5 in 40,177 nets (own check; sign-off's item also counts the bond pads and stays open as a tool row) | `make check-signal-layers`, rsu_chip route 18 | 3502c17 |
-| antenna, kit's deck with diffusion counted per layer | no gate over the kit's ratios | no gate over the ratio | `make check-antenna-strict`, rsu_chip route 18 | 3502c17 |
-| TopMetal2 space beside wide lines (the kit's recommended TM2.bR) | 5 um beside a line of 5 um or wider over a parallel run of more than 50 um | no marker in 2,282,152 um2 of TopMetal2 (route 17's ring, 12 um rings 3 um apart: 2 markers, on a floorplan with that ring) | `make check-wide-space`, rsu_chip route 18 | 3502c17 |
+| replay throughput | <= 3.0 core cycles per element sample | 3.0 | rsu_chip bench, workload run | 821e013 |
+| standard cells | about 32,000 | 73,901 logic cells (4 x 10,463 + 32,049 at the top), `FIR_TAPS` = 12 | sign-off's size check, rsu_chip route 20 | 821e013 |
+| core utilization | 53% flat, at RTL freeze | 53.20%, which the check rounds to 53%, final databases (route 18: 52.61%) | `make check-utilization`, rsu_chip route 20 | 821e013 |
+| static IR drop | 3% per rail, 1.0% in rsu_fe | rsu_fe 0.031% (0.369 mV on VDD); rsu_chip 0.237% (2.84 mV on VDD) and 0.256% on VSS at the frozen die's 4 source points a rail | sign-off's ir check, rsu_chip route 20 | 821e013 |
+| current density | DC limits of the technology LEF | rsu_fe 8.92%, rsu_chip 71.57% of the limit at most (a Metal1 rail on VDD at (1465.38, 2498.58) um, under the clock pads; the worst VSS rail 37.43%) | `make check-current`, rsu_chip route 20 | 821e013 |
+| skew 0.6 ns, insertion 3.5 ns | per domain, SRAM pins included | missed at the slow corner: core_clk 2.992 to 3.515 ns (skew 0.522 ns), scan_clk 2.929 to 3.515 ns (0.585 ns) in `shift`, at u_fe0's `snap.ram_read_enable` (pending row; the ECO at dd90b8c takes back the delay buffer ahead of all four front ends, not laid out yet); adc_clk 3.206 and 0.494 ns, host_clk 3.077 and 0.361 ns; fast 1.549 ns and 0.317 ns at most (route 18 met every target: core_clk 3.443 ns, 0.460 ns) | `make check-clocks`, rsu_chip route 20 | 821e013 |
+| hold buffers | under 8% of cell area | rsu_fe 1.07%, rsu_chip 0.92% | `make check-hold`, rsu_chip route 20 | 821e013 |
+| idle power | at most 15% of full load | 12.02%: idle 4.945 mW, full load 41.156 mW (clock trees 75.4% of idle and 51.2% of load), one burst period of the sustained workload, typical parasitics of sign-off (route 18: 12.64%) | `make check-power`, rsu_chip route 20 | 821e013 |
+| scan | four chains on host pads | four chains flushed on the routed netlist (11,097 flip-flops), rsu_fe's chain on its routed netlist (1,401) | `tests/scan_shift/run.sh`, rsu_chip route 20 | 821e013 |
+| signal and supply layers | Metal1 to Metal5, grid on TopMetal1/2 | rsu_fe routed within them; rsu_chip no routed signal wire above Metal5 in 41,589 nets (own check; sign-off's item also counts the bond pads and stays open as a tool row) | `make check-signal-layers`, rsu_chip route 20 | 821e013 |
+| antenna, kit's deck with diffusion counted per layer | no gate over the kit's ratios | no gate over the ratio | `make check-antenna-strict`, rsu_chip route 20 | 821e013 |
+| TopMetal2 space beside wide lines (the kit's recommended TM2.bR) | 5 um beside a line of 5 um or wider over a parallel run of more than 50 um | no marker in 2,282,152 um2 of TopMetal2 (route 17's ring, 12 um rings 3 um apart: 2 markers, on a floorplan with that ring) | `make check-wide-space`, rsu_chip route 20 | 821e013 |
 
 Every open item stands in `signoff/pending` with its figure. One row is the command's own limit
 (reason starting with 'tool:'): at the top, its routing item counts the chip's ports, which are the
