@@ -635,18 +635,12 @@ records. In short, for rsu_chip route 12 with rsu_fe route 6 (release 1.1):
 
 Open at the current commit, beyond release 1.1's list:
 
-- Layout. rsu_chip route 20, the last finished layout (RTL of this commit, flow of 821e013), fails
-  sign-off's crossing check and the insertion target. Chain 3's core_clk scan segment ends on the
-  synchronizer's first stage that takes u_fe1's ``snap_wcount_gray[8]``, which then feeds a
-  lockup latch beside its second stage (``rsu_chip:crossings:synchroniser/u_cmd.command_done_toggle``).
-  The scan stitch in placement (``flow/rsu_chip/scan_stitch.tcl``) counts a flip-flop that samples
-  a pad or another clock tree as a first stage, but not one that samples a front end's output.
-  core_clk reaches 3.515 ns at the slow corner, at u_fe0's ``snap.ram_read_enable``
-  (``clock_insertion``). The ECO's functional round at dd90b8c trades such a segment end with the
-  flip-flop ahead of it and takes back the delay buffer ahead of all four front ends when the
-  domain's spread allows it. rsu_chip route 21 runs that ECO on route 20's routed database and was
-  not finished at this commit. The stitch itself is unchanged, so a new placement can end a
-  segment on such a stage again, and the ECO then mends it.
+- Scan stitch. The stitch in placement (``flow/rsu_chip/scan_stitch.tcl``) counts a flip-flop that
+  samples a pad or another clock tree as a synchronizer's first stage, but not one that samples a
+  front end's output. rsu_chip route 20 ended chain 3's core_clk segment on the first stage that
+  takes u_fe1's ``snap_wcount_gray[8]``, and sign-off's crossing check failed it. The ECO's
+  functional round trades such an end with the flip-flop ahead of it (route 21), so a new placement
+  can end a segment there again and the ECO mends it.
 - The ``noise_floor`` test covers one noise level (16 LSB), one SNR (14 dB), ``DET`` = 0x808, the
   default coefficients and the bench's one alignment. It polls ``STATUS`` outside the bursts only.
   Whether the ``acq`` before its repair declares noise within the test's 6 ms of noise depends on the
@@ -676,7 +670,7 @@ Open at the current commit, beyond release 1.1's list:
   line wider than 5 um over a parallel run of more than 50 um), whose separation with shielding
   gives no marker between two wide lines. The own check ``flow/checks/wide_space.sh`` measures the
   rule without that gap on the final layout (``make check-wide-space``) and finds no marker on
-  rsu_chip route 20; route 17's ring, two 12 um rings 3 um apart, had two
+  rsu_chip route 21; route 17's ring, two 12 um rings 3 um apart, had two
   (``rsu_chip:drc:rule/TM2.bR``). The sign-off's DRC also notes 873 markers that it does not count,
   inside the kit's cells where a bond pad meets its I/O cell (Pad.fR, the recommended exit length
   of Metal2 to TopMetal2); they were not examined here.

@@ -505,3 +505,16 @@ specification's uncertainty; hold before the clock tree is shown for reference o
      - clean (coverage windows pass)
      - 729,383
      - ``rsu_chip_route_20.rst``
+   * - chip route 21
+     - rsu_chip
+     - GDS at dd90b8c, route 20's routed database through the mended ECO (scan segment end traded,
+       delay buffer ahead of all four front ends taken back); SIGNOFF FAIL, recorded, only on the stale crossings row; crossings pass with the
+       stale pending row removed; flat clocks meet the targets at both corners and in both modes
+       (core_clk 3.416 ns, skew 0.482 ns)
+     - +0.4394
+     - 0.000
+     - +0.0501
+     - 0
+     - clean (coverage windows pass)
+     - 729,264
+     - ``rsu_chip_route_21.rst``
